@@ -1,0 +1,97 @@
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Creating a clock again drops its propagation, so restore it once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models have a typical view only, so they take 10%. They are present
+# only in a flat run, since at the top alone a bank is a black box or a timing model.
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $macro_cells
+    set_timing_derate -late 1.10 -cell_delay $macro_cells
+  }
+}
+
+# The flow sets ::scan_en_free in its own runs, so that shift paths get hold repair.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  # scan_en is low in functional mode and high in shift mode
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {clk rst_n s_axis_* match_* ring_clk ring_rst_n scan_*}]
+set_load 10 [get_ports {dix_* ring_in_* ring_out_*}]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# ingress and match streams
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid match_ready}]
+set stream_outputs [get_ports {s_axis_tready match_data* match_valid}]
+set_input_delay {*}$core_clock -max 380 $stream_inputs
+set_input_delay {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max 380 $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+# DRAM-index link
+set link_outputs [get_ports {dix_data* dix_valid dix_ready}]
+set_input_delay {*}$core_clock -max 470 [get_ports dix_credit]
+set_input_delay {*}$core_clock -min 0 [get_ports dix_credit]
+set_output_delay {*}$core_clock -max 470 $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
+
+# register ring
+set_input_delay {*}$ring_clock -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_clock -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# scan
+set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# resets
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
+# rst_n is asynchronous and enters a two-flop synchronizer
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n is asynchronous and enters a two-flop synchronizer
+set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
+# ring_rst_n has no hold relation to ring_clk
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# clock domain crossings
+# core to ring, through the ring node's synchronizers or its held access data
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# ring to core, through the ring node's synchronizers or its held frame fields
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# clk and ring_clk are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# ring_clk and clk are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
