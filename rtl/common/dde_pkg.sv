@@ -21,8 +21,9 @@ package dde_pkg;
   localparam int ROB_TAG_W = 5;
   localparam int WINDOW_CHUNKS = 512;
 
-  // bank request queue, planned 16, range 8 to 24
-  localparam int QUEUE_DEPTH = 16;
+  // bank request queue, range 8 to 24, set to the depth that brings a bank
+  // nearest its planned size
+  localparam int QUEUE_DEPTH = 24;
 
   // request fields, req_data
   localparam int REQ_W = 67;

@@ -1,0 +1,35 @@
+module fakeram_256x64
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+   parameter BITS = 64;
+   parameter WORD_DEPTH = 256;
+   parameter ADDR_WIDTH = 8;
+
+   output reg [BITS-1:0]    rd_out;
+   input  [ADDR_WIDTH-1:0]  addr_in;
+   input                    we_in;
+   input  [BITS-1:0]        wd_in;
+   input                    clk;
+   input                    ce_in;
+
+   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+
+   // a write replaces the word, a read in the same cycle returns the old word,
+   // and rd_out holds its value while ce_in is low
+   always @(posedge clk)
+   begin
+      if (ce_in)
+      begin
+         if (we_in)
+            mem[addr_in] <= wd_in;
+         rd_out <= mem[addr_in];
+      end
+   end
+
+endmodule
