@@ -199,7 +199,8 @@ minus that chunk's first address (14 bits). The fingerprint splits into:
 At most four candidates of one beat, the first four in byte order, are kept.
 Each further candidate of the beat is dropped and counted in DROP_QUEUE.
 
-Kept candidates and descriptors wait in order in the front end. Candidates
+Kept candidates and descriptors wait in order in the front end, in a candidate
+queue of 16 entries and a descriptor FIFO of 16 entries. Candidates
 before a beat's close belong to the closing chunk and go ahead of its
 descriptor, and candidates after the close go behind it. A candidate that finds
 no room in the candidate queue is dropped and counted in DROP_QUEUE. A
@@ -218,9 +219,9 @@ reorder-buffer slot and gets a result, hit or miss.
 
 The front end from ingress to issue has a fixed depth. A candidate in a beat
 accepted at edge ``t`` issues at edge ``t + 8`` when nothing ahead of it waits.
-Its result leaves on the match stream at edge ``t + 18`` when its bank has no
-conflict and ``match_ready`` is high, since the anchor-to-result latency is 10
-cycles for every bank.
+Its result is loaded into the match output register at edge ``t + 18`` when
+its bank has no conflict and ``match_ready`` is high, since the
+anchor-to-result latency is 10 cycles for every bank.
 
 Bank lookup
 -----------
@@ -246,7 +247,9 @@ written (none after reset). A bucket has four ways. Each way holds an entry:
      - Offset of the anchor in its chunk
 
 An entry is stored as an extended Hamming (64,57) code word, described in the
-specification. A read corrects one wrong bit of a word and detects two.
+specification. A read corrects one wrong bit of a word and detects two. The
+clear sweep after a core reset leaves every way invalid, with way ``w`` at rank
+``w``.
 
 A request finds a hit in a way that is valid, not uncorrectable, has the
 request's tag, and whose chunk ``c`` satisfies ``(n - c) mod 2^19 < 512``, with
@@ -276,8 +279,12 @@ Conflicts in a bank
 The anchor-to-result latency grows only through conflicts: a request that waits
 in its bank queue, a lane held back for a shared bank, and a full reorder
 buffer or a low ``match_ready``. A request waits while an older request or
-descriptor waits, while the write-back buffer is full, or while an older
-request to the same bucket has not yet written it back. The result is always
+descriptor waits, while two older requests are between their bucket read and
+the end of their write-back, or while an older request to the same bucket has
+not yet written it back. A bank therefore serves at most two requests in seven
+cycles when they follow each other, against an average load of one request in
+eight cycles. A forced scrub, at most one in 448 cycles, can also hold a
+request for its bucket. The result is always
 that of issue order. The idle-cycle scrubber corrects entries and clears
 expired ones, which a request would treat alike, so it never changes a
 result.
@@ -285,7 +292,9 @@ result.
 Reorder and match stream
 ------------------------
 
-Results retire in issue order, up to two in a cycle. A match beat carries the
+Results retire in issue order, up to two in a cycle. An anchor is outstanding
+from its issue until its result enters the match output register, so up to 32
+issued anchors and one held match beat can be waiting for ``match_ready``. A match beat carries the
 oldest complete result in slot 0, and the next one in slot 1 if it is complete
 by then. Slot 1 is never valid without slot 0. Which results share a beat is
 free and tests read the slots in order. ``match_data`` is stable while
@@ -323,21 +332,24 @@ DRAM-index link
 
 Each miss, in retire order, is one flit: the anchor's fingerprint in
 ``dix_data[63:32]`` and its address [31:0] in ``dix_data[31:0]``. Flits wait in a
-16-entry FIFO at the north edge. A miss that finds the FIFO full is dropped and
-counted in DIX_DROP, so the link never stalls the engine.
+16-entry FIFO at the north edge. A miss that finds the FIFO full, counting an
+entry that is sent in the same cycle as free, is dropped and counted in
+DIX_DROP, so the link never stalls the engine.
 
 The engine holds one credit for each free flit buffer of the partner. It starts
 with none after a core reset, and adds one for every cycle in which
 ``dix_credit`` is high while ``dix_ready`` is high. It sends a flit (``dix_valid``
-high for one cycle) only with a credit, and spends it. The partner returns its
-initial credits only after it sees ``dix_ready`` high, and must never hold more
+high for one cycle) only with a credit, and spends it. The partner resets its
+end of the link with ``rst_n``. It returns its initial credits only after it
+has seen ``dix_ready`` low and then high again, because after a short core
+reset ``dix_ready`` can still be high for a few cycles. It must never hold more
 than 255 credits outstanding.
 
 Register ring
 -------------
 
-The ring is a chain of nodes that each delay the ring by one ``ring_clk``
-cycle. It passes the top node, then banks 0, 2, 4, 6, 7, 5, 3 and 1, and returns
+The ring is a chain of nodes that each delay the ring by two ``ring_clk``
+cycles. It passes the top node, then banks 0, 2, 4, 6, 7, 5, 3 and 1, and returns
 to ``ring_out``. A node's position is its place in that order, 0 for the top and
 1 to 8 for the banks. A frame is exactly seven bytes with the frame bit high:
 
@@ -465,12 +477,15 @@ and frames that reach a node while it holds one, are discarded.
 
 Configuration and counters are in the core domain and are cleared by a core
 reset. Counters are 32 bits and wrap. Writes to read-only or unused addresses
-are done and change nothing, and unused addresses read 0. A write of ERR_INJECT
+are done and change nothing, unused addresses read 0, and the unused bits of a
+register read 0. ERR_INJECT keeps its other fields when bit 31 clears. A write of ERR_INJECT
 with bit 31 set arms it. The next bucket write-back of a request then inverts
 the given check bits of the given way, and bit 31 clears. One inverted bit is
-then corrected by the next read, and two are uncorrectable. The scrubber also
-reads buckets, so the counts of CORRECTED and UNCORRECTABLE depend on which of
-them reads an entry first.
+then corrected by the next read, and two are uncorrectable. Three or more give
+no defined outcome. The scrubber also reads buckets and writes an uncorrectable
+entry back invalid, so an injected error is counted by the first read that
+finds it, request or scrub, and twice at most when a request reads it while
+its scrub is in flight.
 
 Configuration should be changed only while no beat is in the engine. Which
 beat first sees a change made in traffic is free.
@@ -478,7 +493,7 @@ beat first sees a change made in traffic is free.
 Resets
 ------
 
-A core reset alone (``rst_n`` low) clears the core logic: the front end, the
+A core reset alone (``rst_n`` low for one cycle or more) clears the core logic: the front end, the
 credits, the reorder buffer, the link and its credits, the configuration
 registers and counters, and every bank's contents by a clear sweep. Take edge 0
 as the first rising edge of ``clk`` at which ``rst_n`` is low. No beat is
@@ -490,8 +505,11 @@ swept its 256 buckets and returned all its credits. During a
 core reset the ring still passes frames, and refuses accesses to every node.
 
 A ring reset alone (``ring_rst_n`` low) clears the ring nodes and their side of
-each crossing. The ring output carries no frame while it lasts, and the frame
-that was on the ring is lost. The configuration, the counters and all core
+each crossing. Take edge 0 as the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is low. From edge 4 on ``ring_out_frame`` is low until the reset
+ends, and the frame that was on the ring is lost. Take edge 0 as the first
+rising edge at which ``ring_rst_n`` is high again. A frame whose first byte is
+sampled at edge 2 or later is taken, and one that starts earlier is lost. The configuration, the counters and all core
 traffic are unaffected. An access whose frame was lost may or may not have
 been performed.
 

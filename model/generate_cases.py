@@ -19,6 +19,7 @@ WORKLOAD_COPY_EVERY = (2, 5)
 WORKLOAD_PATTERN = (0.15, 0.45, 0.4)
 SPARSE_ANCHORS = 1000
 SPARSE_FRAME_BEATS = 250
+SPARSE_IDLE_CYCLES = 7
 CREDIT_BURST_BEATS = 48
 WINDOW_QUEUE_FILL_FRAMES = 32
 CHUNKS_ALIGNED_LIMIT_FRAME = True
@@ -572,7 +573,7 @@ def case_workload():
     case.pace = False
     case.balance = True
     case.random_traffic(WORKLOAD_BEATS, WORKLOAD_FRAME_BEATS, WORKLOAD_COPY_EVERY,
-                        pattern=WORKLOAD_PATTERN)
+                        partial=0.0, pattern=WORKLOAD_PATTERN)
     case.quiesce()
     case.read_counters()
     return case
@@ -673,7 +674,9 @@ def case_hazards():
         for beat in range(beats):
             position = beat * BEAT_BYTES + case.rng.randrange(3, BEAT_BYTES)
             frame.want(position, anchor=True, bank=5, bucket=(sent + beat) % model.BUCKETS)
-        case.emit(frame, tuser=0x14)
+        # one anchor in eight cycles keeps the bank's queue empty, so every
+        # request reads straight from the input register
+        case.emit(frame, tuser=0x14, idle=lambda beat: SPARSE_IDLE_CYCLES)
         sent += beats
     case.quiesce()
     case.read_counters()

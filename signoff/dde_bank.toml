@@ -1,0 +1,46 @@
+include = "signoff/dde_bank.limits.toml"
+design = "designs/dde_bank.json"
+
+[files]
+synth = "build/dde_bank/1_synth.v"
+odb = "build/dde_bank/6_final.odb"
+gds = "build/dde_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# port budgets of the partition, derived in the port budget document
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "req_*", "dsc_*", "rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
