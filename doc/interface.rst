@@ -125,7 +125,8 @@ bytes accepted since the end of the core reset, starting at 0.
 ``s_axis_tready`` is low while the core logic is in reset and until every bank
 has finished its clear sweep. It is also low while the reorder buffer holds 32
 outstanding anchors, and while the front end holds more closed chunks than it
-can be sure to issue. These are the only reasons for it to be low.
+can be sure to issue. These are the only reasons for it to be low. Since
+``s_axis_tready`` is registered, it follows them one cycle late.
 
 Fingerprint
 -----------
@@ -213,7 +214,10 @@ Up to two candidates issue in a cycle, the older one on lane 0. When the oldest
 candidate's bank has no credit, the candidate is dropped and counted in
 DROP_CREDIT. Both lanes never address one bank in one cycle, and the younger
 candidate then waits for the next cycle. Issue also waits while the reorder
-buffer holds 32 outstanding anchors. A descriptor issues alone in its cycle, to
+buffer holds 32 outstanding anchors, and then no candidate is dropped for
+credit either. When the oldest candidate is dropped, the next one can take
+lane 0 in the same cycle, but at most two candidates leave the queue in a
+cycle. A descriptor issues alone in its cycle, to
 all eight banks, once every bank has a credit. Each issued anchor takes the next
 reorder-buffer slot and gets a result, hit or miss.
 

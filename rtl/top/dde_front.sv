@@ -172,6 +172,7 @@ module dde_front
   ) u_issue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_fingerprint(head_fingerprint),
     .head_address(head_address),

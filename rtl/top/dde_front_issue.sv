@@ -5,6 +5,7 @@ module dde_front_issue
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // oldest two candidates
   input  logic [1:0]                  head_valid,
@@ -78,6 +79,8 @@ module dde_front_issue
   assign descriptor_turn = descriptor_head_valid && !in_turn[0];
 
   // issue decision
+  // The reorder-buffer limit holds back drops as well as issues. A candidate
+  // dropped for credit leaves lane 0 to the next one in the same cycle.
   logic go;
   logic issue_first;
   logic drop_first;
@@ -142,11 +145,20 @@ module dde_front_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic chunk_clk;
+
+  dde_clock_gate u_chunk_gate (
+    .clk(clk),
+    .enable(issue_descriptor || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
     if (!rst_n) begin
       chunk <= '0;
       chunk_start <= '0;
-    end else if (issue_descriptor) begin
+    end else begin
       chunk <= chunk + CHUNK_W'(1);
       chunk_start <= chunk_start + ADDR_W'(descriptor_head_length);
     end

@@ -37,12 +37,13 @@ module dde_front_rabin
   // row r of the map v -> v * x^exponent mod P, so that bit r of the
   // product is the parity of v & rows[r]
   function automatic matrix_t product(input int exponent);
-    matrix_t rows;
+    logic [32*32-1:0] rows;
     word_t column;
+    rows = '0;
     for (int index = 0; index < 32; index++) begin
       column = power(exponent + index);
       for (int row = 0; row < 32; row++) begin
-        rows[row][index] = column[row];
+        rows[32*row + index] = column[row];
       end
     end
     return rows;
