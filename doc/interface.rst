@@ -269,7 +269,9 @@ expired, else the way with the highest rank (the lowest way on a tie). The new e
 has rank 0, and holds the request's tag, chunk number and offset.
 
 After either, every other way whose rank was below the old rank of the chosen
-way moves one rank up. A way that was uncorrectable and is not replaced is
+way moves one rank up. The rank of an uncorrectable way is taken as read, so
+after a real double error the ranks of a bucket need not be a permutation, and
+the rules above still give one outcome. A way that was uncorrectable and is not replaced is
 written back invalid. A corrected way is written back corrected.
 
 Hence the window holds the 512 newest written chunks, an open chunk never
@@ -346,7 +348,8 @@ with none after a core reset, and adds one for every cycle in which
 high for one cycle) only with a credit, and spends it. The partner resets its
 end of the link with ``rst_n``. It returns its initial credits only after it
 has seen ``dix_ready`` low and then high again, because after a short core
-reset ``dix_ready`` can still be high for a few cycles. It must never hold more
+reset ``dix_ready`` can still be high for a few cycles. Credits that the
+partner has returned are void once ``dix_ready`` falls. It must never hold more
 than 255 credits outstanding.
 
 Register ring
@@ -549,6 +552,7 @@ sides of the partition edge.
    * - ``req_free``
      - out
      - One credit, returned for each request or descriptor that leaves the queue
+       stage, from the input register or from the queue
    * - ``rsp_valid``, ``rsp_data[45:0]``
      - out
      - One result

@@ -234,6 +234,9 @@ window (2^18 cycles at one chunk a cycle).
 Results and flits
 -----------------
 
+A bank's result carries the reorder slot, the hit and the matched address. It
+carries no victim, because no top-level port reports one.
+
 The merge unit holds a 32-entry reorder buffer indexed by issue order. The
 anchor's address and fingerprint are written at issue and the result at edge
 9, straight from the spine return registers, up to eight in one cycle. Up to

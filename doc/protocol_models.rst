@@ -1,0 +1,404 @@
+Protocol models of the Celesta-DDE engine
+=========================================
+
+The engine's ordering rules live in two places: the credit, reorder and link
+protocol between the front end, the banks, the merge unit and the
+DRAM-resident index, and the read-modify-write pipeline inside each bank. Each
+has a small Murphi model in ``model/murphi``, checked with Rumur.
+``dde_protocol.m`` holds the messages, and ``dde_bank_pipeline.m``
+holds one bank cycle by cycle with its tables and a sequential reference.
+``make model`` runs both through ``model/murphi/run.sh``. The models are not
+part of CI.
+
+Running
+-------
+
+``run.sh`` needs ``rumur`` (Debian package ``rumur``) and a C compiler. It
+generates each verifier with four threads and stuck-state detection, compiles
+it with ``cc -O2 -mcx16 -pthread`` and runs it for at most 300 s. It prints
+``PASS`` or ``FAIL`` with the state count for each model and exits non-zero on
+a property failure, a deadlock, a liveness failure, a crash, a timeout or a
+missing tool. On a failure it prints the failed check and the rules of the
+counterexample, and the full trace stays in the log under ``build/model``.
+
+A model name and constant settings select one run, for example::
+
+    model/murphi/run.sh dde_bank_pipeline NO_BUCKET_INTERLOCK=true
+
+The settings are written into a copy in the build directory, so the committed
+models keep the real design. The switches are listed under Counterexamples.
+
+Message model
+-------------
+
+The front end holds one oldest item at its head, an anchor for one bank or a
+descriptor. An anchor issues when its bank has a credit and the reorder buffer
+has a free slot, and takes the next slot. An anchor whose bank has no credit is
+dropped. A descriptor issues alone, once every bank has a credit, and takes one
+credit in each. Issue is one item at a time, so a pair issued in one cycle is
+two steps of the model.
+
+A bank serves its items in issue order. An item that finds the bank queue
+empty may read its bucket straight from the input register, or wait in the
+queue as it would behind a full write-back buffer or an older request to its
+bucket. Whether a request hits is left free. Every item that leaves the queue
+stage returns one credit on its own message, which lands in the top's counter
+later. After a core reset each bank sweeps and then returns ``QUEUE_DEPTH``
+credits, and ingress opens once every counter is full.
+
+A served request completes its reorder slot. The merge unit retires the oldest
+complete results, one or two, into a match beat that stays until the receiver
+takes it. Each retired miss goes into the flit FIFO, or is dropped when the
+FIFO is full. A flit is sent only with a link credit and only while
+``dix_ready`` is high. The wire to the partner carries flits and the changes of
+``dix_ready`` in order. The partner frees its buffers at any time and returns a
+credit pulse for each free buffer that it has not yet credited, only while it
+sees ``dix_ready`` high. On seeing ``dix_ready`` low it voids the credits that
+it has returned. One core reset may happen anywhere in a run. It clears every
+engine register and leaves the partner and both wires as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Size
+     - Model
+     - Design
+   * - Banks
+     - 2
+     - 8
+   * - Bank queue (``QUEUE_DEPTH``)
+     - 2
+     - 16
+   * - Reorder buffer
+     - 3 slots
+     - 32 slots
+   * - Flit FIFO
+     - 1
+     - 16
+   * - Partner buffers
+     - 2
+     - up to 255
+   * - Core resets in a run
+     - 1
+     - any
+
+Every unexpected message is an error: a credit that would lift a counter above
+``QUEUE_DEPTH``, an item that arrives at a full queue, a result for a slot that
+is not outstanding, a flit that finds no credited buffer, a credit pulse from
+the partner's current session while ``dix_ready`` is low, and a credit sent
+before a core reset that is counted after it. The invariants are that, in
+every bank, the top's credits, the credits on the wire, the items in the queue
+stage and the credits still owed after the sweep add up to ``QUEUE_DEPTH``,
+that the reorder buffer holds exactly the outstanding anchors, and that the
+engine never holds more link credits than the partner has free buffers. Each
+bank checks that it serves items in issue order, and the receiver checks that
+results leave in issue order. The liveness property is that from every state
+the engine can drain, with all credits home and the link idle with every
+partner buffer credited.
+
+Left out: cycle timing, the spine and result paths (they take no time), the
+two issue lanes, the bank pipeline, the candidate queue and its drop counters,
+result and flit contents, the register ring, and more than one core reset in
+a run.
+
+Bank pipeline model
+-------------------
+
+One rule firing is one clock edge. In each cycle the environment offers the
+bank nothing, a request (bucket, tag, and at most once in a run an error
+injection on one way) or a descriptor, each needing a credit from the top's
+counter. Requests carry the open chunk's number, and a descriptor closes it.
+The bank is modelled at the edges of the anchor pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Register
+     - In the model
+   * - 2
+     - Bank input register
+     - The item reads at the next edge if it is the head, or joins the queue
+   * - 3
+     - Bucket SRAM read
+     - A request takes the port, a descriptor passes without it
+   * - 4, 5
+     - Data and corrected registers
+     - Delay
+   * - 6
+     - Compare register, descriptor SRAM
+     - A request is looked up against the bucket and the window, a descriptor
+       writes its slot and the newest chunk number
+   * - 7
+     - Result register
+     - The write-back is formed and written at this edge if the port is free
+       and the buffer empty, otherwise it joins the two-entry buffer
+
+The head of the queue stage reads when the write-back buffer is not full and
+no older request to its bucket lies between its read and the end of its
+write-back. Writes drain oldest first in cycles without a request read. The
+scrubber is an item of its own. It reads the next bucket when the port is idle
+and the buffer empty, never while a request to that bucket is in flight, and
+a request that reads the bucket cancels the scrub's write-back, after which the
+same bucket is scrubbed again. The timer that forces a scrub ahead of the queue
+is left free, so a forced scrub may take any cycle in which it changes what
+happens. A forced scrub is not cancelled, and a request to its bucket waits for
+it. The reset sweep writes each bucket once and then returns the credits one a
+cycle.
+
+A request's lookup, victim choice, rank update, correction and write-back
+follow the tables of the interface specification (section Bank lookup). The
+same code updates a sequential reference, applied in issue order when each
+request or descriptor reaches edge 6. The bucket is read lazily at edge 6. A
+write that lands between an item's read and its compare, and changes what a
+request would see, is reported as an error, so the lazy read equals the real
+one in every run without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - Model
+     - Design
+   * - Buckets
+     - 2, one with contents
+     - 256
+   * - Ways
+     - 2
+     - 4
+   * - Tags
+     - 2 (symmetric)
+     - 2^21
+   * - Chunk numbers
+     - modulo 4
+     - modulo 2^19
+   * - Window and descriptor slots
+     - 2
+     - 512
+   * - Offsets
+     - 1
+     - 2^14
+   * - ``QUEUE_DEPTH``
+     - 2
+     - 16
+   * - Write-back buffer
+     - 2
+     - 2
+   * - Error injections in a run
+     - 1, two-bit
+     - any
+
+The bucket without contents takes port cycles, write-back places and scrubs
+like the other but holds no data, because buckets share nothing but the port.
+Chunk numbers wrap after four descriptors here, so a descriptor is held back
+while any copy of an entry would wrap into the window. This stands for the
+scrubber's visit bound, which the model does not check.
+
+The model checks that every request compares the bucket and the window of the
+sequential order (no stale bucket), that each result and victim way equal the
+reference's, that every bucket whose last write-back has landed reads the same
+as the reference (no insertion lost), that the ranks of a bucket stay a
+permutation, that the queue and the write-back buffer never overflow, and that
+credits, queue places and the input register add up to ``QUEUE_DEPTH``. The
+reference has no scrubber, so every check also holds that the scrubber never
+changes a result. Deadlock is checked by two waiting limits: the head of the
+queue stage reads within 16 cycles and the oldest write-back drains within 8.
+These limits only rule out a hang. At this size the head waits at most 10
+cycles (behind a same-bucket request and then a forced scrub of that bucket)
+and a write-back at most 1, which follow from two buckets and a free scrub
+timer and are not latencies of the design.
+
+Left out: four ways (two ways give a rank permutation of 0 and 1), 256 buckets,
+one-bit errors in the committed run (``INJECTED_BITS=1`` selects them), the
+payload of a real two-bit error (the injection flips check bits only, as
+``ERR_INJECT`` does), descriptor contents other than the chunk number that
+wrote the slot, offsets, the scrubber's visit bound, the counters, the ring, a
+core reset in traffic, and the delay of the credit path.
+
+Decisions
+---------
+
+The interface specification does not state these rules, and the models had to
+fix them. Where a switch breaks a rule, the model fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Reason
+   * - A bank returns a credit for a request when it reads its bucket, from the
+       input register or from the queue, and for a descriptor when it passes
+       into the read stage.
+     - A credit per queue exit is lost for every item that reads from the
+       input register (``CREDIT_ON_QUEUE_EXIT``).
+   * - A descriptor never waits for the write-back buffer or a bucket and does
+       not use the bucket port. It occupies the read stage, so no scrub starts
+       in its cycle.
+     - A descriptor has no bucket to protect.
+   * - The write-back is written at edge 7 straight from the result logic
+       when the port is free and the buffer is empty. Two requests to one
+       bucket are then served five cycles apart.
+     - A buffered write alone would give six cycles.
+   * - The port goes to a request read, then to the oldest buffered
+       write-back, then to the scrubber. A forced scrub goes ahead of the
+       request read but still needs a free buffer place.
+     - The buffer must drain when the head waits, and a forced scrub must not
+       overflow it.
+   * - The scrubber treats a request between its read and the end of its
+       write-back like an older request to the same bucket. A queued request
+       does not hold it back.
+     - Otherwise the scrub writes back a copy without the request's insertion
+       (``SCRUB_IGNORES_INTERLOCK``).
+   * - The cancel of a scrub's write-back by a request read is kept, and the
+       cancelled bucket is scrubbed again.
+     - With ``SCRUB_CANCEL=false`` the model also passes, because the buffer
+       drains in order. The cancel saves a write.
+   * - A forced scrub is not cancelled, and a request to its bucket waits
+       until its write-back has landed.
+     - Requests to a busy bucket could otherwise cancel its scrub every time
+       and break the visit bound. ``FORCED_SCRUB_HOLDS=false`` passes the
+       model, which does not check the bound.
+   * - The write-back buffer is full when it holds two entries at the read
+       decision. Write-backs still in the pipeline are not counted.
+     - A write-back formed while the buffer is full leaves it in the same
+       cycle as the oldest entry drains, and the model shows no overflow.
+   * - A request's write-back keeps an expired way that it does not replace.
+       An uncorrectable way keeps its stored rank.
+     - Expired and invalid ways are alike to a request, and the injection
+       leaves the payload intact.
+   * - The partner voids the credits it has returned when it sees
+       ``dix_ready`` low. Flits sent before still arrive and take buffers.
+       After ``dix_ready`` rises it returns one credit per free buffer.
+     - The engine's counter restarts at zero.
+   * - ``dix_ready`` stays low until the partner has seen it low and every
+       credit pulse sent before has arrived, so the core reset must outlast
+       the link round trip.
+     - A pulse from before the reset is otherwise counted
+       (``SHORT_CORE_RESET``).
+
+Results
+-------
+
+The runs below were made with ``run.sh`` on the project machine with four
+threads. Times are the verifier's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 16 10 10
+
+   * - Model
+     - Settings
+     - States
+     - Rules fired
+     - Time
+     - Memory
+   * - ``dde_protocol``
+     - as committed
+     - 5,473,200
+     - 37,613,528
+     - 98 s
+     - 0.29 GB
+   * - ``dde_bank_pipeline``
+     - as committed
+     - 12,066,449
+     - 34,417,558
+     - 107 s
+     - 0.71 GB
+   * - ``dde_bank_pipeline``
+     - ``INJECTED_BITS=1``
+     - 11,147,870
+     - 31,307,442
+     - 102 s
+     -
+   * - ``dde_bank_pipeline``
+     - ``FORCED_SCRUB_HOLDS=false``
+     - 10,816,461
+     - 32,761,283
+     - 99 s
+     -
+   * - ``dde_bank_pipeline``
+     - ``SCRUB_CANCEL=false``
+     - 15,305,094
+     - 46,758,051
+     - 146 s
+     -
+
+Both models had to be cut to finish in five minutes. The first message model,
+with the spine, the result path and the credit wire as separate messages,
+passed 56 million states in 300 s without finishing. The spine and result
+paths were then made immediate and the flit FIFO reduced to one entry (two
+entries took 147 s). The first bank model passed 50 million states in 300 s.
+It was reduced by giving contents to one bucket only, by making the tags a
+symmetric type, by reading the bucket lazily at edge 6, and by replacing a
+liveness property with the waiting limits, which had cost about 100 s for 3
+million states. Injecting both kinds of error in one run took 176 s, so the
+committed run injects two-bit errors and a second run covers one-bit errors.
+
+Counterexamples
+---------------
+
+Each switch below breaks one rule, fails its model with the check given, and
+is kept as a constant so the run can be repeated. The sequence is the
+testbench case that it gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Switch
+     - Failed check
+     - Sequence
+   * - ``dde_protocol``
+       ``CREDIT_ON_QUEUE_EXIT``
+     - Credits plus items in flight
+     - The first anchor after reset reads from the input register of an idle
+       bank and its credit is never returned. Without the invariant the model
+       deadlocks: two chunk closes at an idle engine take both credits of each
+       bank and the third descriptor waits for good. Test: ``QUEUE_DEPTH + 1``
+       chunk closes without anchors at an idle engine, then one anchor, and
+       every descriptor and the anchor's result must go through.
+   * - ``dde_protocol``
+       ``PARTNER_CREDIT_BEFORE_READY``
+     - Credit pulse lost while ``dix_ready`` is low
+     - The partner pulses ``dix_credit`` before ``dix_ready`` rises. The
+       engine counts nothing while ``dix_ready`` is low, so the link runs
+       with one credit less until the next reset.
+   * - ``dde_protocol``
+       ``SHORT_CORE_RESET``
+     - Credit from before the core reset is counted
+     - After ``dix_ready`` rises the partner returns a credit. ``rst_n`` is
+       pulsed and released before the pulse arrives, and ``dix_ready`` falls
+       and rises. The old pulse lands while ``dix_ready`` is high and is
+       counted, and the partner, having seen ``dix_ready`` low, credits its
+       free buffers again. The engine then holds one credit more than the
+       partner has free buffers. Test: a core reset of the shortest length
+       while credit pulses are on the wire, with the partner checking that it
+       never receives a flit without a free buffer.
+   * - ``dde_bank_pipeline``
+       ``NO_BUCKET_INTERLOCK``
+     - Request compares a bucket written after its read
+     - Requests A and B to bucket X are registered in cycles 1 and 2 at an
+       idle bank. B reads X in cycle 3, before A's write-back lands in cycle
+       6. With different tags B misses on the old bucket and picks the way
+       that A filled, so A's insertion is lost and one victim is reported
+       twice. In the design B reads X in cycle 7. With the descriptor of A's
+       chunk between them and one tag, B must hit A's entry.
+   * - ``dde_bank_pipeline``
+       ``SCRUB_IGNORES_INTERLOCK``
+     - Scrubber holds a stale copy of its bucket
+     - At an idle bank the scrubber reads bucket X, and request A reads X in
+       the next cycle and cancels that scrub. The scrubber retries X in the
+       cycle after, while A is in flight. A's write-back lands during the
+       scrub, and the scrub's write-back, without A's insertion, would land
+       after it.
+   * - ``dde_bank_pipeline``
+       ``DESCRIPTOR_AT_INPUT``
+     - Request sees a descriptor out of issue order
+     - Request A (chunk c) is registered in cycle 1 and the descriptor closing
+       chunk c in cycle 4. Written at the input register, the descriptor
+       updates the newest chunk before A's compare, so A treats its own open
+       chunk as closed and an entry of chunk c can hit.
