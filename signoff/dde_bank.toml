@@ -30,9 +30,20 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["rst_n", "req_*", "dsc_*", "rsp_*"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "ring_rst_n"]

@@ -29,6 +29,38 @@ lef = "build/dde_bank/views/dde_bank.lef"
 gds = "build/dde_bank/6_final.gds"
 lib = { slow = "build/dde_bank/views/dde_bank_slow.lib", fast = "build/dde_bank/views/dde_bank_fast.lib", typical = "build/dde_bank/views/dde_bank_typical.lib" }
 
+# the specification's stream, link and ring budgets hold in shift mode too
+[[timing.port]]
+name = ["s_axis_*", "match_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["dix_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# scan ports at the north edge
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
