@@ -73,9 +73,9 @@
       "+test=stall",
       "+test=backpressure",
       "+test=hazards",
-      "+test=window",
+      "+test=window +buffers=64",
       "+test=chunks",
-      "+test=ecc",
+      "+test=ecc +buffers=255",
       "+test=periodic",
       "+test=latency",
       "+test=ring",

@@ -7,7 +7,7 @@ from pathlib import Path
 
 import case_format as fmt
 import dde_model as model
-from dde_model import (BEAT_BYTES, CHUNK_MIN, MASK32, WINDOW_BYTES, node_of_bank)
+from dde_model import (BEAT_BYTES, CHUNK_MAX, CHUNK_MIN, MASK32, WINDOW_BYTES, node_of_bank)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -21,6 +21,12 @@ SPARSE_ANCHORS = 1000
 SPARSE_FRAME_BEATS = 250
 SPARSE_IDLE_CYCLES = 7
 CREDIT_BURST_BEATS = 48
+LRU_TAGS = 6
+# an order in which every observable rank fault of one way changes a later victim
+LRU_ORDER = (0, 1, 2, 3, 4, 5, 1, 4, 2, 0, 2, 3, 1, 4, 0, 3)
+FEED_BANK = 5
+FEED_FRAMES = 1600
+FEED_EMPTY_EVERY = 170
 WINDOW_QUEUE_FILL_FRAMES = 32
 CHUNKS_ALIGNED_LIMIT_FRAME = True
 LOW_BIT_BEATS = 240
@@ -599,6 +605,28 @@ def periodic_block(case, period, phases_wanted, boundary=False, tries=1_000_000)
 def case_hazards():
     case = Case("hazards")
 
+    # LRU order in one fresh bucket of every bank, one reference per bank in a frame
+    buckets = [case.rng.randrange(model.BUCKETS) for _ in range(model.BANKS)]
+    sources = [[None] * LRU_TAGS for _ in range(model.BANKS)]
+    tags = [set() for _ in range(model.BANKS)]
+    for tag in LRU_ORDER:
+        frame = case.frame()
+        fresh = []
+        for bank in range(model.BANKS):
+            if sources[bank][tag] is None:
+                position = frame.free(COPY_GAP + WINDOW_BYTES) + COPY_GAP + WINDOW_BYTES - 1
+                frame.want(position, anchor=True, bank=bank, bucket=buckets[bank])
+                fresh.append((bank, position))
+            else:
+                case.add_probe(frame, sources[bank][tag])
+        frame.free(COPY_GAP)
+        first = case.emit(frame, tuser=0x10)
+        for bank, position in fresh:
+            sources[bank][tag] = first + position
+            tags[bank].add(frame.prints[position] >> 11)
+    if any(len(found) != LRU_TAGS for found in tags):
+        raise GenerationError("two LRU tags of one bucket are equal")
+
     # two identical anchors in one beat, both lanes to one bank, six anchors in a beat
     frame = case.frame()
     frame.free(40)
@@ -681,8 +709,36 @@ def case_hazards():
     case.quiesce()
     case.read_counters()
 
-    # a bank without credit
+    # One-beat frames, each with an anchor to one bucket of bank 5, keep that bank's
+    # queue full. Descriptors wait for its credits and ingress stalls. The bank never
+    # idles, and every forced scrub (one in 448 cycles) holds the descriptor FIFO full
+    # for a few cycles. A frame without an anchor now and then moves the entry at
+    # which it fills. Candidates that find no credit are dropped.
     case.ops.append(fmt.DropsAllowed())
+    bucket = case.rng.randrange(model.BUCKETS)
+    for index in range(FEED_FRAMES):
+        frame = case.frame()
+        frame.free(BEAT_BYTES)
+        if index % FEED_EMPTY_EVERY != FEED_EMPTY_EVERY - 1:
+            frame.want(3 + case.rng.randrange(2), anchor=True, bank=FEED_BANK, bucket=bucket)
+        # lengths rise slowly, and a newer descriptor is seldom shorter
+        length = 7 + index // BEAT_BYTES % 10
+        case.emit(frame, tuser=index & 0xFF, length=length)
+
+    # A lost or altered descriptor shifts every later chunk start. Anchors at both
+    # ends of a 16 KB chunk turn any shift into a wrong matched address.
+    frame = case.frame()
+    frame.free(CHUNK_MAX + BEAT_BYTES)
+    for q in range(CHUNK_MIN - 1, CHUNK_MAX):
+        frame.boundary[q] = False
+    frame.want(CHUNK_MAX - 1, anchor=True)
+    frame.want(CHUNK_MAX, anchor=True)
+    first = case.emit(frame, tuser=0x16)
+    case.quiesce()
+    case.probe_frames([first + CHUNK_MAX - 1, first + CHUNK_MAX])
+    case.quiesce()
+
+    # a bank without credit
     frame = case.frame()
     frame.free(CREDIT_BURST_BEATS * BEAT_BYTES)
     for beat in range(CREDIT_BURST_BEATS):
@@ -855,6 +911,17 @@ def case_chunks():
     frame.want(5, anchor=True)
     first = case.emit(frame, tuser=0x35, length=20)
     anchors += [first + 5, first + 18]
+
+    # every byte count of a TLAST beat, with an anchor on its last byte and one just past it
+    for count in range(1, BEAT_BYTES + 1):
+        frame = case.frame()
+        frame.free(2 * BEAT_BYTES)
+        last = BEAT_BYTES + count - 1
+        frame.want(last, anchor=True)
+        if count < BEAT_BYTES:
+            frame.want(last + 1, anchor=True)
+        first = case.emit(frame, tuser=0x37, length=BEAT_BYTES + count)
+        anchors.append(first + last)
 
     # TKEEP is not read on beats without TLAST
     frame = case.frame()

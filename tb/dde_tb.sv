@@ -193,6 +193,7 @@ module dde_tb;
   int beat_limit = 0;
   bit verbose = 1'b0;
   int error_limit = 30;
+  int partner_buffers = 0;
 
   logic [175:0] script_mem [0:SCRIPT_MAX];
   logic [47:0] result_mem [0:RESULT_MAX];
@@ -1258,6 +1259,7 @@ module dde_tb;
     verbose = $test$plusargs("verbose");
     u_ring.verbose = verbose;
     void'($value$plusargs("errors=%d", error_limit));
+    void'($value$plusargs("buffers=%d", partner_buffers));
     void'($urandom(seed));
     load_case();
     clear_scoreboard();
@@ -1275,6 +1277,12 @@ module dde_tb;
       u_dix.hold_max = 12;
       u_dix.credit_while_not_ready = 1'b1;
       flit_tolerant = 1'b1;
+    end
+    if (partner_buffers > 255) begin
+      $display("BENCH FAIL +buffers=%0d, but the partner may hold at most 255 credits", partner_buffers);
+      $finish;
+    end else if (partner_buffers > 0) begin
+      u_dix.buffers = partner_buffers;
     end
 
     // both resets at once, long enough for the ring reset to act
