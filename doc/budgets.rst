@@ -72,13 +72,13 @@ carries 4 fF.
      - 6000
      - 6000
      - Input register of the next ring node, or the top's ``ring_out`` ports
-   * - ``scan_en``, ``scan_in[11:0]``
+   * - ``scan_en``, ``scan_in[14:0]``
      - in
      - ``clk``
      - 470
      - 5000
      - Top-level scan ports at the north edge
-   * - ``scan_out[11:0]``
+   * - ``scan_out[14:0]``
      - out
      - ``clk``
      - 470

@@ -291,7 +291,9 @@ Scan is full scan with the flops swapped to SDFH and stitched by location, at
 most 350 flops a chain. Chains never cross a partition edge or mix clocks, and
 no chain ends on a synchronizer's first stage. Clock gates are ICG cells
 behind the wrapper ``dde_clock_gate``, with SE on ``scan_en``. The chain
-counts were set before the first synthesis and are fixed as RTL ports.
+counts come from the flop counts of the first synthesis at ``QUEUE_DEPTH`` 24
+(4,326 a bank, 11,435 at the top), divided by 350 and given 15% spare, and are
+fixed as RTL ports.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +302,14 @@ counts were set before the first synthesis and are fixed as RTL ports.
      - Chains
      - Ports
    * - ``dde_bank``
-     - 12
-     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 15
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - ``dde_top``, own flops
-     - 28
-     - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - 38
+     - ``scan_in[37:0]``, ``scan_out[37:0]``
    * - ``dde_top``, all
-     - 124
-     - bank ``b`` chain ``k`` at bit 28 + 12b + k
+     - 158
+     - bank ``b`` chain ``k`` at bit 38 + 15b + k
 
 Floorplan
 ---------

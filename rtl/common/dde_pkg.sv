@@ -58,9 +58,10 @@ package dde_pkg;
   // match slot
   localparam int SLOT_BITS = 48;
 
-  // scan chains, set from the first synthesis with 15% spare
-  localparam int SCAN_BANK_CHAINS = 12;
-  localparam int SCAN_TOP_CHAINS = 28;
+  // scan chains of at most 350 flops, set from the flop counts of the first
+  // synthesis (4,326 a bank, 11,435 at the top) with 15% spare
+  localparam int SCAN_BANK_CHAINS = 15;
+  localparam int SCAN_TOP_CHAINS = 38;
   localparam int SCAN_CHAINS = SCAN_TOP_CHAINS + BANKS * SCAN_BANK_CHAINS;
 
   // ring registers

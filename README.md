@@ -1,0 +1,68 @@
+# Celesta-DDE dedup engine
+
+Celesta-DDE is the chunk fingerprint and anchor matcher of the WAN optimizer
+ASIC, one engine for each 100GbE port. It takes an AXI4-Stream of 16 bytes per
+cycle, computes a degree-32 Rabin fingerprint at every byte position, cuts
+content-defined chunks between 2 KB and 16 KB, samples anchors, and looks them
+up in an on-chip index of eight banks. Results return in anchor order on a
+96-bit match stream, and misses go to the DRAM-resident index over a 64-bit
+credit link. The design is built in ASAP7 for 1.0625 GHz (941 ps) in two
+levels: the top `dde_top` and the partition `dde_bank`, hardened once and
+placed eight times, mirrored across a central spine, with 32 SRAMs in all.
+
+![Placed top level](runs/img/dde_top_place.png)
+
+## Status
+
+Figures are from commit `FIGURES_COMMIT` unless a row names another run. The
+design is **not signed off**. It is placed at both levels, and the bank is
+carried further as the table says. Open items stand in `signoff/pending`.
+
+TARGETS_TABLE
+
+What is closed: the specification and interface, the reference model, two
+protocol models, the full RTL, the self-checking testbench (twelve runs, all
+passing, 26 of 30 drawn mutants and 19 of 20 control mutants caught, 99.8% of
+lines covered), constraints for both modes at both levels, synthesis, the
+floorplan, power grid, scan and placement of both levels.
+
+What is open: OPEN_LIST
+
+## Layout
+
+| Level | Placed | Record |
+|---|---|---|
+| `dde_bank` | ![bank](runs/img/dde_bank_place.png) | `runs/` |
+| `dde_top` | ![top](runs/img/dde_top_place.png) | `runs/` |
+
+## Use
+
+The flow needs the tools installed on this machine: Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, Rumur for
+the protocol models, the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`, which judges
+every level and is the only sign-off of this project.
+
+| Command | What it does |
+|---|---|
+| `make check` | The test command, run by CI: model checks, the testbench with coverage and mutants, the bank through placement with the floorplan check, and early sign-off of both levels |
+| `make synth-dde_bank`, `make synth-dde_top` | Synthesis |
+| `make place` | Floorplan, power grid, scan and placement of both levels |
+| `make model` | The two Murphi protocol models, outside CI |
+| `make verify` | Netlist latency, scan shift, four-state and flat timing scripts |
+| `python3 model/generate_cases.py` | Regenerates the testbench cases |
+
+`build/` holds every result and is rebuilt by `make` from the committed files.
+A stage reruns when the content of its inputs changes.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | The engine, its units, pipeline, memories, clocks, resets, test and floorplan |
+| `doc/interface.rst` | Ports, formats, ordering rules and registers, enough to verify from |
+| `doc/design_review.rst` | Failing cases found in the plan, their fixes and the tests that cover them |
+| `doc/protocol_models.rst` | The Murphi models of the credit protocol and the bank pipeline |
+| `doc/budgets.rst` | Port budgets of the bank partition |
+| `doc/floorplan.rst` | Outlines, macros, pins, power grid and scan chains with their derivation |
+| `runs/index.rst` | The table of runs and a record of each run that decided something |
