@@ -14,6 +14,19 @@ What the ports and registers show is given in *Interface of the Celesta-DDE
 engine*. This document gives the structure behind it, the sizes and the
 reasons for them.
 
+Sizes
+-----
+
+The plan gave 21,000 cells a bank and 18,000 at the top, about 186,000 in all.
+The first synthesis gave 12,818, 14,519 and 16,141 cells a bank at
+``QUEUE_DEPTH`` 8, 16 and 24, so the queue alone cannot bring a bank to its
+planned size, and ``QUEUE_DEPTH`` is 24, the nearest. The top gave 47,446
+cells, most of them in the front end's 16 position fingerprints and the
+reorder buffer's eight result ports. The planned sizes are therefore corrected
+to about 15,300 cells a bank and 47,400 at the top, 170,000 in all before
+scan, clock tree and repair, and nothing was padded or cut to meet the first
+estimate.
+
 Levels and names
 ----------------
 

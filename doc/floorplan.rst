@@ -1,0 +1,452 @@
+Floorplan
+=========
+
+The engine is built in two levels. The partition ``dde_bank`` is hardened once
+and placed eight times in ``dde_top``, four pairs of banks mirrored across a
+vertical spine that widens at the south edge into a foot band. Requests climb
+the spine from the foot to the spine pair registers beside each pair and enter
+the banks on their spine-facing edge. Results return the same way. This
+document gives the outline of each level, the placement of macros and pins,
+the power grid and the scan chains, with the derivation of each size. The flow
+that builds them is ``make place`` (``flow/floorplan_*.tcl``,
+``flow/pdn_*.tcl``, ``flow/place.tcl``), and ``make check-floorplan`` holds the
+placed levels to the rules given here.
+
+Figures marked *estimate* rest on an abstract of the bank that was written
+from its placed database, without a clock tree or routing, or on the
+typical-only SRAM models. The placement results are those of run P1 (see
+`Placement results`_).
+
+Bank partition
+--------------
+
+Outline
+~~~~~~~
+
+Utilization is counted as in the specification: standard-cell area, with taps,
+clock and repair buffers and without fill, over the core area less the macros.
+The floorplan stage sizes the core from the synthesized netlist:
+
+.. math::
+
+   A_\mathrm{planned} = (A_\mathrm{synth} + n_\mathrm{flop} \cdot 0.0729)(1 + g)
+
+   A_\mathrm{core} = A_\mathrm{planned} / 0.56 + 4213
+
+The term :math:`n_\mathrm{flop} \cdot 0.0729` is the scan swap, since an SDFHx1
+is 0.3645 um2 against 0.2916 um2 for a DFFHQNx1. The allowance :math:`g` covers
+the taps, the port and repair buffers, the clock tree and the hold buffers. It
+is set at 12%. Run P1 measured 6.7% of it at placement, which leaves about five
+points of the allowance for the clock tree and hold repair.
+
+The core height is fixed at 342 rows (92.34 um) and the width follows from the
+area. The height is the SRAM column (84 um) with 4.2 um of rows above and below
+it, 1.08 um of which is the macro halo. A taller bank would only widen the
+spine (see `Die outline`_), because the height of the die is four bank heights
+and the die must be 1.5 times as tall as it is wide. A margin of four rows
+(1.08 um) on every side keeps the outer rails and their vias inside the die.
+
+.. list-table:: Bank outline, run P3
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area, flops
+     - 2,333.6 um2, 4,326 flops
+   * - Planned cell area
+     - 2,966.8 um2 (scan 315.4 um2, allowance 12%)
+   * - Core area
+     - 9,514 um2 (103.03 x 92.34 um)
+   * - Die
+     - 105.19 x 94.50 um
+   * - Macro area
+     - 4,213 um2 (two 16.72 x 84 um, two 16.72 x 42 um)
+
+Macros
+~~~~~~
+
+The SRAM pins are all on the left edge of the macro, on M4. The macros are
+found by their masters and placed in a column at the west side of the bank,
+away from the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Place
+   * - Outer bucket SRAM (the first ``fakeram_256x128`` by name)
+     - MY, pins east
+     - Flush with the west core edge
+   * - Inner bucket SRAM
+     - R0, pins west
+     - 20 um east of the outer one, so the two pin edges face each other
+   * - Descriptor SRAMs (``fakeram_256x64``)
+     - MY, pins east
+     - Stacked, back to back with the inner bucket SRAM
+
+The 20 um bucket channel between the two bucket SRAMs holds the 256-bit bucket
+data register, the four SEC-DED decoders, the compare and the write-back logic,
+which all connect to the 534 pins of the two faces. The queue, the input and
+result registers and the ring node sit between the descriptor SRAMs and the
+east edge. The narrow compare result reaches them through the rows above and
+below the macros, and signals can also cross the SRAMs on M5 and M6.
+
+Halos are 2.0 um on the sides of a macro and 1.08 um above and below it. Rows
+inside a halo are cut. The outer SRAM is flush with the core edge and the back
+to back macros abut, so no short row is left beside a macro. The channel rows
+are 16 um long and get their own taps. The rows above and below the channel
+mouths carry a soft placement blockage, because every wire between the channel
+and the rest of the bank passes there on M2 to M4.
+
+Pins
+~~~~
+
+Every signal pin is on the east edge, which faces the spine in both
+orientations, on M4. Along the edge the pins are grouped by the data flow, so
+a bank placed MY presents the same order to its spine pair registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Span of the east edge (fraction of the core height, from the south)
+   * - ``rsp_valid``, ``rsp_data``, ``req_free``
+     - 0.10 to 0.30
+   * - ``clk``, ``rst_n``
+     - 0.30 to 0.40
+   * - ``req_valid``, ``req_data``
+     - 0.40 to 0.65
+   * - ``dsc_valid``, ``dsc_slot``, ``dsc_data``
+     - 0.65 to 0.88
+   * - ``ring_*``, ``scan_*``
+     - 0.88 to 0.98
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Purpose
+   * - M1, M2
+     - 0.018 um rails on every row
+     - Standard cells
+   * - M5
+     - 0.12 um straps, VDD and VSS 0.192 um apart, 5.4 um pitch
+     - Reach the rails and the SRAMs' M4 supply bars, three pairs over each SRAM
+   * - M6
+     - 0.288 um straps, 10.8 um pitch
+     - The bank's supply pins
+
+The static drop is 3% of the supply, shared as 1% inside a bank and 2% at the
+top, since the two add. At 0.7 V the bank has 7 mV. Its power is taken as
+25 mW (*estimate*): the SRAMs at 3.0 mW for each 256x128 and 1.8 mW for each
+256x64, 9.6 mW in all, and the logic at no more than 15.4 mW. That is 36 mA, or
+4.0 uA/um2 over the core. A rail of one net (M1 and M2 in parallel, 27.9 ohm/um
+from the platform's RC) carries 2.1 uA/um between M5 straps 5.4 um apart, which
+drops 0.2 mV. An M5 strap (3.8 ohm/um) carries 21 uA/um between M6 straps
+10.8 um apart, which drops 1.2 mV. The bank thus drops about 1.4 mV, 0.2% of the
+supply (*estimate*), which leaves room for the vias and for a logic power above
+the estimate. The M5 pitch is set by the SRAMs, which need several straps across
+their 16.72 um width, rather than by the drop.
+
+Signals route on M2 to M6 and the clock on M4 to M6. The top has M7 above the
+bank.
+
+Top level
+---------
+
+Die outline
+~~~~~~~~~~~
+
+The top's cells are counted in three parts from the netlist: the spine pair
+registers (cells under ``u_spine_pair<p>``), the DRAM link FIFO (``u_dix_link``)
+and the rest, which is the front end, the merge unit, the registers and the top
+ring node, all in the foot band. Each part gets the scan swap and the 12%
+allowance, as in the bank. The floorplan stage then solves for the die:
+
+* The foot band is as tall as the foot's planned area at 56% needs over the
+  width of the core.
+* The die is the foot band, four bank heights and four 5.4 um channels (one
+  above the foot band and one between each two pairs) tall.
+* The spine is as wide as makes the die 1.5 times as tall as it is wide, and
+  never narrower than its wiring needs.
+
+About 1,200 signals run north past pair 0: the two request lanes and the
+descriptor broadcast, the results of six banks, the credits, the miss flits and
+the scan chains of the banks above. Over a bank the top has only M7, so these
+run in the spine on M3, M5 and M7. With about half of M3 left by the spine's
+own cells and about 70% of M5 and 60% of M7 left by the power grid, there are
+37 usable vertical tracks a micron, so the wiring needs 32.4 um. The aspect
+ratio sets the spine wider than that, and its spare rows hold the long-hop
+repeaters and the clock trunk.
+
+.. list-table:: Top outline, run P4
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Planned cells: foot, spine pairs, link FIFO
+     - 7,587.1 um2, 450.9 um2, 518.0 um2
+   * - Bank abstract
+     - 105.19 x 94.50 um
+   * - Foot band
+     - 55.89 um
+   * - Spine
+     - 92.56 um
+   * - Die
+     - 305.10 x 457.65 um (1.50)
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - West bank, R0
+     - East bank, MY
+     - South edge of the pair
+   * - 0
+     - ``u_bank0``
+     - ``u_bank1``
+     - 5.4 um above the foot band
+   * - 1
+     - ``u_bank2``
+     - ``u_bank3``
+     - 5.4 um above pair 0
+   * - 2
+     - ``u_bank4``
+     - ``u_bank5``
+     - 5.4 um above pair 1
+   * - 3
+     - ``u_bank6``
+     - ``u_bank7``
+     - 5.4 um above pair 2, flush with the north core edge
+
+The banks are flush with the west and east core edges. The channels between
+partitions are 5.4 um, within the specification's 10 um. They are plain: the
+vertical halo of the banks is the channel height, so no row is left in them.
+The tap cell placer leaves placement blockages over the halos. They are removed,
+since the rows are cut, and the global placer would count them against every
+fence.
+
+The spine pair registers of pair ``p`` are fenced into the spine beside that
+pair, and the DRAM link FIFO into the north end of the spine. The link fence is
+as tall as twice the FIFO's planned area at 56% needs, because the spine's
+repeaters and scan wires also pass there. The floorplan stage records the
+fences as regions. During global placement the fences are exclusive: their
+boxes are blocked, so the front end and the merge unit stay in the foot band,
+and every cell is placed outside them. The fenced cells are then mapped into
+their box in their placed order, the blockages are removed so that repair and
+clock buffers can use the spine, and the legalizer places the fenced cells
+where they were mapped. The groups themselves are not kept, because the global
+placer diverges over groups that hold most of the spine and the detailed placer
+takes hours over them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Span (um from the die's centre line, west negative)
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - South, M5
+     - -3 to 3, at the foot of the spine
+   * - ``s_axis_*``
+     - South, M5
+     - -75 to -4
+   * - ``match_*``
+     - South, M5
+     - 4 to 60
+   * - ``ring_*``
+     - South, M5
+     - The 20 um next to the south-west corner
+   * - ``dix_*``
+     - North, M5
+     - -10 to 10, at the top of the spine
+   * - ``scan_in*``
+     - North, M5
+     - The west part of the spine
+   * - ``scan_out*``
+     - North, M5
+     - The east part of the spine
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Purpose
+   * - M1, M2, M5, M6
+     - As in the bank
+     - The top's own cells
+   * - M7
+     - 0.544 um straps, 10.8 um pitch, over the whole die
+     - Land on the banks' M6 supply pins
+   * - M8, M9
+     - 1.6 um straps, 21.6 um pitch
+     - Mesh; the M9 straps are the top's supply pins
+
+The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and the V8
+arrays a cut pitch of 0.114 um, since the default arrays break the deck's cut
+spacing. The platform gives M8 and M9 no resistance, so the flow sets them to
+the extraction rules' 8.4e-3 and 8.9e-3 where it analyses timing or power.
+
+The top has 2% of the supply, 14 mV. The die is taken at 260 mW
+(*estimate*: eight banks at 25 mW and 60 mW for the top's cells), 371 mA at
+0.7 V, or 2.8 uA/um2. The M9 straps are the feed points. An M8 strap
+(0.21 ohm/um) carries 60 uA/um between M9 straps 21.6 um apart and drops
+0.7 mV, and an M7 strap (0.74 ohm/um) carries 30 uA/um between M8 straps and
+drops 1.3 mV. The top's own cells add the M6, M5 and rail drops of about 2 mV,
+so the top drops about 4 mV, 0.6% (*estimate*).
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry power only.
+
+Bank views for the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make abstract`` writes the bank's LEF abstract with ``write_abstract_lef``
+(occupied layers bloated, so the top sees M1 to M6 blocked over a bank) and a
+Liberty model for each corner with ``write_timing_model``, one corner a
+session, since with two corners loaded the fast view takes the slow corner's
+clock-to-output. The SDC is read with ``::writing_timing_model`` set, which
+leaves out ``set_driving_cell``, because the model would count the clock
+port's driver into every arc. ``BANK_ABSTRACT_STAGE`` selects the bank
+database that the views are written from: ``4_place`` until the bank is routed.
+Timing at the top with these views is an *estimate*.
+
+Scan chains
+-----------
+
+Every DFFHQN flop is swapped for the SDFH of the same drive and threshold
+voltage by an odb script right after the floorplan, with SE on ``scan_en``. Both
+cells have only QN, so the functional inversion is unchanged. A flop that has no
+scan twin stops the flow.
+
+After the first global placement the flops of each level are stitched by
+location into chains of at most 350 flops, on the ``scan_in`` and ``scan_out``
+ports that the RTL declares:
+
+* Each chain holds the flops of one clock, ``clk`` or ``ring_clk``. A clock gets
+  as many chains as its length limit needs, and the remaining ports go to the
+  clock whose chains are longest.
+* A clock's flops are split into groups of equal size by recursive bisection of
+  their bounding box, and each group is ordered as a serpentine through bands of
+  five rows.
+* A chain never ends on a synchronizer's first stage: the ``capture`` register of
+  a ``dde_sync2``, or any flop whose data comes through buffers only from another
+  clock's flop or from a port. Such a flop is moved one place up.
+* A bank's chains stay in the bank. At the top, ``scan_in`` and ``scan_out`` bits
+  ``SCAN_TOP_CHAINS + 15 b + k`` connect straight to chain ``k`` of ``u_bank<b>``,
+  as the RTL connects them, and the first ``SCAN_TOP_CHAINS`` bits carry the top's
+  own flops.
+
+Each chain inverts at every flop, since SI enters the QN stage. The stage writes
+``build/<level>/scan_chains.txt`` for the scan shift simulation: a line
+``chain N clock C length L in scan_in[N] out scan_out[N]`` followed by the flops
+from scan-in to scan-out, one a line, by their database names (brackets
+escaped), or a line ``chain N partition u_bank<b> ...`` for a chain that passes
+into a bank.
+
+.. list-table:: Chains, runs P3 and P4
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains
+     - Longest
+   * - ``dde_bank``
+     - 4,326
+     - 15
+     - 304
+   * - ``dde_top`` own flops
+     - 11,435
+     - 38
+     - 307
+
+Bank chains pass through 120 further top-level ports, 158 in all.
+
+Placement results
+-----------------
+
+Runs P3 (bank) and P4 (top) are ``make place`` on the netlists whose SHA-256 begins ``3ed3600e3a65``
+(``dde_bank``) and ``ae43a17efcae`` (``dde_top``), with 4 threads a stage. Placement
+is timing driven, with ``repair_design`` and setup repair at placement, at the
+slow (WC) and fast (BC) corners with LVT and RVT cells. SLVT cells are not
+used. Clocks are ideal, and ``scan_en`` is left free so that shift paths get
+hold repair, with its setup paths cut in the flow. Setup is read at the slow corner with the SDC's 5% OCV derates, and
+the overflow from a global route that is not kept.
+
+.. list-table:: Runs P3 and P4
+   :header-rows: 1
+
+   * - Figure
+     - ``dde_bank`` (P3)
+     - ``dde_top`` (P4)
+   * - Cells, cell area
+     - 17,531, 2,754 um2
+     - 61,096, 9,154 um2
+   * - Utilization, cells over core less macros
+     - 52.0%
+     - 17.5% (not held to 56%)
+   * - Worst setup, TNS at SS
+     - +6.0 ps, 0
+     - -36.6 ps, -3,992 ps
+   * - Worst hold at FF, before the tree
+     - -8.8 ps
+     - +10.7 ps
+   * - Global route overflow
+     - 0
+     - not recorded
+   * - SLVT share
+     - 0%
+     - 0%
+
+Run P4 was made on the top netlist of the earlier chain counts (28 chains of
+its own) and the abstract of the bank's run P1, and it is the top's latest
+completed placement. Setup repair in P3 and P4 cuts setup paths from
+``scan_en``, which both sign-off modes hold by case analysis (record
+``p3_scan_enable.rst``).
+
+The layout pictures are ``build/dde_bank/reports/4_place.png`` and
+``build/dde_top/reports/4_place.png``.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` in OpenROAD's
+Python on each level's ``4_place.odb`` (or on a DEF given with ``--def``). It
+prints both utilization formulas and fails on any of these, or on a missing or
+unreadable file, an unparsed line or a crash:
+
+* Bank utilization by the specification's formula outside 50% to 56% at
+  placement.
+* A cell inside a macro halo, or no keep-out across the bucket channel's mouths.
+* A bank signal pin off the east edge, or a top pin off its edge (table above).
+* A bucket SRAM pair that does not face across exactly 20 um, descriptor SRAMs
+  that are not back to back with the inner bucket SRAM, an even bank not west in
+  R0 or an odd bank not east in MY, a pair out of order or pair 3 not at the
+  north edge.
+* A channel between partitions wider than 10 um or holding rows, or a fenced
+  cell outside its fence.
+* A flop without scan, a chain longer than 350 flops, a chain that mixes clocks,
+  ends on a synchronizer's first stage, forks, or mixes a bank's chain with top
+  flops, or a chain list that differs from the netlist.
+* A signal pin or global route above the level's top layer in the
+  specification's limits (M6 for the bank, M7 for the top), or supply straps and
+  pins that do not end on the specified supply layer (M6, M9).
+
+The bank's check passed all 20 items on run P3's database in the CI trial of
+run C1, after it had failed the chain length once (386 flops with 12 chains).
+A DEF with a moved pin was also seen to fail the pin side. The top's check has
+not been run on run P4.

@@ -1,0 +1,13 @@
+source flow/common.tcl
+
+read_db $stage_dir/$::env(SOURCE_STAGE).odb
+set ::writing_timing_model 1
+read_constraints
+estimate_parasitics -placement
+
+set corner [lindex $corners 0]
+file mkdir $stage_dir/abstract
+write_timing_model -library_name dde_bank_$corner -cell_name dde_bank $stage_dir/abstract/dde_bank_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/abstract/dde_bank.lef
+}

@@ -1,0 +1,389 @@
+source flow/common.tcl
+
+read_db $stage_dir/4_place.odb
+read_constraints
+dont_use_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock gates
+# Synthesis maps every gate to ICGx1 RVT, whose slow output made the gated subtrees up to
+# 140 ps late against the free registers. ICGx4 LVT drives the subtree root hard enough
+# for the tree builder to balance gated and free branches within about 40 ps.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Macro clock pins are taken off the clock before the tree is built and hung on it
+# afterwards, each at the point that meets its own target. The tree builder would put
+# SRAMs on a macro tree of their own, clocked well apart from the registers, and knows
+# nothing of a bank's own insertion delay.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set macro_pins [$inst getName] [$pin getNet]
+    $pin disconnect
+  }
+}
+
+set tree_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+
+# new buffer at x y (um), from net input to a new net of the given name
+proc add_buffer {master name input output x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Top: a trunk up the centre of the spine, from the foot band to the last pair, with a
+# tap at the foot and at each pair. Each tap drives the registers and clock gates around
+# it through a tree of its own; the pair's banks are hung on the trunk after the tree.
+if {$level eq "dde_top"} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_bank(\d+)$} [$inst getName] -> index]} {
+      dict set banks $index $inst
+    }
+  }
+  set west_edge 0
+  set east_edge 1e9
+  set rows {}
+  dict for {index inst} $banks {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+    dict set rows [expr {$index / 2}] [$box yMin]
+  }
+  set spine_x [expr {($west_edge + $east_edge) / 2.0 / $dbu}]
+  set core [$block getCoreArea]
+  set pairs [lsort -integer [dict keys $rows]]
+
+  # taps: the foot band's centre and each pair's clock pins
+  set tap_y [dict create foot [expr {([$core yMin] + [dict get $rows 0]) / 2.0 / $dbu}]]
+  foreach pair $pairs {
+    lassign [[[dict get $banks [expr {2 * $pair}]] findITerm clk] getAvgXY] found pin_x pin_y
+    dict set tap_y pair$pair [expr {$pin_y / double($dbu)}]
+  }
+
+  # each register and clock gate goes to the tap of the band it stands in
+  set clock_net [[$block findBTerm clk] getNet]
+  set members {}
+  foreach iterm [$clock_net getITerms] {
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    set tap foot
+    foreach pair $pairs {
+      if {$y >= [dict get $rows $pair]} {
+        set tap pair$pair
+      }
+    }
+    dict lappend members $tap $iterm
+  }
+
+  set input $clock_net
+  dict for {tap y} $tap_y {
+    set input [add_buffer $trunk_buffer clkbuf_trunk_$tap $input clknet_trunk_$tap $spine_x $y]
+    set regs [add_buffer $tree_buffer clkbuf_tap_$tap $input clknet_tap_$tap $spine_x [expr {$y + 2.0}]]
+    foreach iterm [dict get $members $tap] {
+      $iterm disconnect
+      $iterm connect $regs
+    }
+    puts "clock tap $tap at [format %.1f $y] um: [llength [dict get $members $tap]] registers and gates"
+  }
+}
+
+# register trees, each clock gate's output its own subtree
+clock_tree_synthesis -root_buf $trunk_buffer \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -balance_levels -repair_clock_nets
+estimate_parasitics -placement
+
+# Reading the SDC again right after the tree is built crashes in set_load on the supply
+# ports, unless the timer is told first that the netlist has changed.
+sta::network_changed
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# late clock arrival at a pin at the slow corner, in ps
+proc clock_arrival {pin} {
+  sta::worst_slack_scene slow max
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* slow *(clock prop)*" [$path tag]] && ($latest eq "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  return [expr {$latest eq "" ? "" : $latest * 1e12}]
+}
+
+proc mean_register_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# outputs of the clock buffers and delay cells below a net, through those alone, so that
+# no clock gate lies between
+proc tree_outputs {net} {
+  set found {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set out [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    # the tree builder's dummy loads drive nothing
+    set next [$out net]
+    if {$next ne "NULL"} {
+      lappend found $out
+      lappend found {*}[tree_outputs $next]
+    }
+  }
+  return $found
+}
+
+# Hangs macro clock pins on a buffer of their own at x y (um), fed from the point of the
+# tree whose arrival, plus the new buffer and its wire, best meets the target (ps). The
+# estimate of that extra delay is corrected from the measured arrival and the choice
+# made again. Gives the arrival reached.
+set branch_offset 25.0
+set branch_per_um 0.3
+proc hang_branch {name pins x y target} {
+  global branch_offset branch_per_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # only points near by, since a long unbuffered wire has no simple delay
+  set candidates {}
+  foreach out [tree_outputs [get_nets clk]] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $out]] getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x / double($dbu) - $x) + abs($buffer_y / double($dbu) - $y)}]
+    if {$distance < 80.0} {
+      lappend candidates [list [sta::sta_to_db_net [$out net]] [clock_arrival $out] $distance]
+    }
+  }
+
+  set branch [add_buffer BUFx8_ASAP7_75t_L clkbuf_$name [$block findNet clk] clknet_$name $x $y]
+  foreach pin $pins {
+    $pin connect $branch
+  }
+  set buffer [$block findInst clkbuf_$name]
+  set sink [lindex [get_pins -of_objects [get_nets clknet_$name] -filter "direction == input"] 0]
+
+  set tried {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set chosen ""
+    foreach candidate $candidates {
+      lassign $candidate source arrival distance
+      set predicted [expr {$arrival + $branch_offset + $branch_per_um * $distance}]
+      if {$chosen eq "" || abs($predicted - $target) < abs($chosen_predicted - $target)} {
+        set chosen $source
+        set chosen_predicted $predicted
+      }
+    }
+    if {$chosen in $tried} {
+      break
+    }
+    lappend tried $chosen
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    estimate_parasitics -placement
+    set actual [clock_arrival $sink]
+    set branch_offset [expr {$branch_offset + $actual - $chosen_predicted}]
+    if {abs($actual - $target) < 5.0} {
+      break
+    }
+  }
+  puts [format "clock branch %s from %s: arrival %.1f ps, target %.1f ps" \
+    $name [[[$buffer findITerm A] getNet] getName] $actual $target]
+  return $actual
+}
+
+set register_mean [mean_register_arrival]
+puts [format "register mean arrival %.1f ps" $register_mean]
+
+# each SRAM on the registers' mean
+set index 0
+dict for {name net} $macro_pins {
+  set ram [$block findInst $name]
+  if {![string match fakeram* [[$ram getMaster] getName]]} {
+    continue
+  }
+  set pin [$ram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$ram getBBox]
+  set x [expr {2 * $pin_x < [$box xMin] + [$box xMax] ? [$box xMin] - 3 * $dbu : [$box xMax] + 3 * $dbu}]
+  hang_branch ram_$index [list $pin] [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}] $register_mean
+  incr index
+}
+
+# Each bank pair on the trunk, early by the bank's own insertion delay: the mean of the
+# clock tree path arcs in its slow-corner view. If the trunk reaches a pair too late for
+# that, every tap's register tree is delayed by the difference first.
+if {$level eq "dde_top"} {
+  set view [open $bank_dir/views/dde_bank_slow.lib]
+  set text [read $view]
+  close $view
+  set arcs {}
+  set start [string first {pin("clk")} $text]
+  set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+  foreach type {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"} $type]
+    if {![regexp $pattern $clock_pin -> value]} {
+      error "no ${type}_clock_tree_path arc on clk in $bank_dir/views/dde_bank_slow.lib"
+    }
+    lappend arcs $value
+  }
+  set insertion [expr {([lindex $arcs 0] + [lindex $arcs 1]) / 2.0}]
+  puts [format "bank insertion delay %.1f ps" $insertion]
+
+  set late 0.0
+  foreach pair $pairs {
+    set trunk [get_pins clkbuf_trunk_pair$pair/Y]
+    set late [expr {max($late, [clock_arrival $trunk] + $branch_offset + $insertion - $register_mean)}]
+  }
+  if {$late > 0} {
+    set delay_master HB4xp67_ASAP7_75t_L
+    set step 0.0
+    dict for {tap y} $tap_y {
+      set count 0
+      set root [$block findInst clkbuf_tap_$tap]
+      set input [[$root findITerm A] getNet]
+      while {$count == 0 || $count * $step < $late} {
+        set input [add_buffer $delay_master clkbuf_delay_${tap}_$count $input clknet_delay_${tap}_$count \
+          [expr {$spine_x + 1.0 + $count}] [expr {$y + 2.0}]]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $input
+        incr count
+        if {$step == 0.0} {
+          estimate_parasitics -placement
+          set step [expr {[clock_arrival [get_pins clkbuf_delay_${tap}_0/Y]] \
+            - [clock_arrival [get_pins clkbuf_delay_${tap}_0/A]]}]
+        }
+      }
+      puts [format "clock tap %s delayed by %d cells of %.1f ps" $tap $count $step]
+    }
+    estimate_parasitics -placement
+    set register_mean [mean_register_arrival]
+    puts [format "register mean arrival %.1f ps after the delay" $register_mean]
+  }
+
+  foreach pair $pairs {
+    set pins {}
+    set ys {}
+    foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      set pin [[dict get $banks $index] findITerm clk]
+      lappend pins $pin
+      lappend ys [lindex [$pin getAvgXY] 2]
+    }
+    hang_branch bank_pair$pair $pins $spine_x [expr {[tcl::mathop::+ {*}$ys] / 2.0 / $dbu - 2.0}] \
+      [expr {$register_mean - $insertion}]
+  }
+}
+
+# A synchronizer's first stage that takes a port straight from outside has the port's
+# whole budget counted from the other clock's mean arrival, so it is fed straight from the
+# port's input buffer and placed beside it.
+foreach flop [$block getInsts] {
+  if {![string match *_sync.capture_reg* [$flop getName]]} {
+    continue
+  }
+  set net [[$flop findITerm D] getNet]
+  set previous $net
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set previous $net
+    set driver [[$net getFirstOutput] getInst]
+    set net [expr {[string match BUF* [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
+  }
+  if {$net eq "NULL" || $previous eq $net} {
+    continue
+  }
+  set buffer [[$previous getFirstOutput] getInst]
+  [$flop findITerm D] disconnect
+  [$flop findITerm D] connect $previous
+  $flop setLocation {*}[$buffer getLocation]
+  puts "synchronizer [$flop getName] fed from [$buffer getName], the input buffer of [[lindex [$net getBTerms] 0] getName]"
+}
+detailed_placement
+
+# timing repair
+# scan_en is held constant in every sign-off mode, and left free here only so that shift
+# paths get hold repair, so its own paths are not repaired for setup
+set_false_path -setup -from [get_ports scan_en]
+# SRAM inputs get extra hold margin in the flow, since the macro view is typical only
+set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
+if {[llength $ram_clock_pins]} {
+  set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+# Scan shift paths run straight from QN to SI, so skew between gated subtrees makes most of
+# the hold misses. The HB delay cells, which the platform's *xp* pattern bars, take about
+# a third of the cells that buffers do.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose -report_file_name $stage_dir/reports/5_cts_check.rpt
+estimate_parasitics -placement
+
+write_db $stage_dir/5_cts.odb
+
+# reports
+set reports $stage_dir/reports
+report_clock_skew > $reports/5_cts_skew.rpt
+report_clock_latency >> $reports/5_cts_skew.rpt
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set fh [open $reports/5_cts.rpt w]
+puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
+puts $fh [format "cells %d, cell area %.1f um2, utilization %.1f%% of the core less macros" \
+  $cells $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+foreach scene $corners {
+  puts $fh [format "scene %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $scene \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+close $fh
+report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_cts_hold.rpt

@@ -1,0 +1,48 @@
+.PHONY: cts route final gds views
+cts: $(BUILD)/dde_bank/5_cts.odb $(BUILD)/dde_top/5_cts.odb
+route: $(BUILD)/dde_bank/5_2_route.odb $(BUILD)/dde_top/5_2_route.odb
+final: $(BUILD)/dde_bank/6_final.odb $(BUILD)/dde_top/6_final.odb
+gds: $(BUILD)/dde_bank/6_final.gds $(BUILD)/dde_top/6_final.gds
+
+$(foreach level,$(LEVELS),$(eval .PHONY: cts-$(level) route-$(level) final-$(level) gds-$(level)))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/5_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_2_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
+
+# the bank's views for the top, written from the routed bank
+BANK_ROUTED_VIEWS := $(addprefix $(BUILD)/dde_bank/views/,dde_bank.lef dde_bank_slow.lib dde_bank_fast.lib dde_bank_typical.lib)
+views: $(BANK_ROUTED_VIEWS)
+
+ROUTE_INPUTS = $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).common.sdc flow/common.tcl
+TOP_BANK_INPUTS = $(if $(filter dde_top,$(1)),$(BANK_ROUTED_VIEWS))
+
+# clock tree, global and detailed route, fill and the final database with its netlist,
+# DEF and SPEF
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_cts,flow/cts.tcl,\
+  $(BUILD)/$(level)/4_place.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_2_route,flow/route.tcl,\
+  $(BUILD)/$(level)/5_cts.odb $(call ROUTE_INPUTS,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),6_final,flow/finish.tcl,\
+  $(BUILD)/$(level)/5_2_route.odb $(call ROUTE_INPUTS,$(level)))))
+
+# one session a corner
+$(BUILD)/dde_bank/views.inputs: $(BUILD)/dde_bank/6_final.odb flow/views.tcl $(call ROUTE_INPUTS,dde_bank) FORCE
+	@sh flow/util/inputs_sum.sh $@ $(filter-out FORCE,$^)
+$(BANK_ROUTED_VIEWS) &: $(BUILD)/dde_bank/views.inputs
+	$(call openroad,dde_bank,CORNER=slow,flow/views.tcl,views_slow)
+	$(call openroad,dde_bank,CORNER=fast,flow/views.tcl,views_fast)
+	$(call openroad,dde_bank,CORNER=typical,flow/views.tcl,views_typical)
+
+# GDS, with the cells kept as instances
+GDS_INPUTS = $(BUILD)/$(1)/6_final.odb flow/gds.py \
+  $(if $(filter dde_top,$(1)),$(BUILD)/dde_bank/6_final.gds $(BUILD)/dde_bank/views/dde_bank.lef)
+define gds_stage
+$(BUILD)/$(1)/gds.inputs: $(call GDS_INPUTS,$(1)) FORCE
+	@sh flow/util/inputs_sum.sh $$@ $(call GDS_INPUTS,$(1))
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.inputs
+	LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) BANK_DIR=$(BUILD)/dde_bank \
+	timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r flow/gds.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; echo "gds of $(1) failed"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_stage,$(level))))

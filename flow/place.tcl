@@ -1,0 +1,203 @@
+source flow/common.tcl
+source flow/scan.tcl
+
+read_db $stage_dir/3_pdn.odb
+read_constraints
+dont_use_cells
+
+# scan_en is held in every sign-off mode, and left free in the flow only for shift
+# hold repair. Its setup paths would otherwise take the whole setup repair.
+set_false_path -setup -from [get_ports scan_en]
+
+# scan_en reaches every flop; with a fanout limit repair_design gives it a tree rather
+# than a chain of buffers along the placed net
+set_max_fanout 24 [current_design]
+
+set top_layer [dict get {dde_bank M6 dde_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set density 0.70
+
+# Fences are exclusive during global placement: their boxes are blocked, so that the
+# foot's logic stays in the foot band. Every cell is placed outside them, and the fenced
+# cells are then mapped into their box in their placed order. The global placer diverges
+# over fenced groups that hold most of the spine, and the detailed placer takes hours
+# over them, so the groups are not kept.
+set block [ord::get_db_block]
+set fences {}
+set keepouts {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    lappend members {*}[$group getInsts]
+    odb::dbGroup_destroy $group
+  }
+  dict set fences [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
+  lappend keepouts [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbRegion_destroy $region
+}
+
+# The initial placement would start every cell in the blocked spine, and the global placer
+# then diverges, so with fences the cells start spread evenly over the foot band.
+set first_pass {}
+if {[dict size $fences]} {
+  set core [$block getCoreArea]
+  set foot_top [tcl::mathfunc::min {*}[lmap fence [dict values $fences] {lindex $fence 1}]]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr index
+    set u [expr {fmod($index * 0.7548776662, 1.0)}]
+    set v [expr {fmod($index * 0.5698402910, 1.0)}]
+    $inst setLocation [expr {[$core xMin] + round($u * [$core dx])}] \
+      [expr {[$core yMin] + round($v * ($foot_top - [$core yMin]))}]
+    $inst setPlacementStatus PLACED
+  }
+  set first_pass -skip_initial_place
+}
+
+# One timing-driven pass. The buffers that it would keep land on long nets in the blocked
+# spine, so its resizing is reverted, and repair_design buffers once the spine is open. A
+# second pass, with the fenced cells held in the blocked spine, diverges.
+global_placement -density $density -timing_driven -keep_resize_below_overflow 0 {*}$first_pass
+
+dict for {name fence} $fences {
+  lassign $fence x0 y0 x1 y1 members
+  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $left)}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+  foreach inst $members x $xs y $ys {
+    set master [$inst getMaster]
+    $inst setLocation \
+      [expr {$x0 + round(double($x - $left) / $span_x * ($x1 - $x0 - [$master getWidth]))}] \
+      [expr {$y0 + round(double($y - $bottom) / $span_y * ($y1 - $y0 - [$master getHeight]))}]
+  }
+  puts "fence $name: [llength $members] cells mapped in"
+}
+
+scan_stitch $stage_dir/scan_chains.txt
+buffer_ports
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
+
+# Repair puts buffers on the straight route of a long net, which can cross a bank, farther
+# from a free row than the legalizer searches. Such cells move across to the macro's side
+# that faces the middle of the die, which is the spine at the top.
+proc clear_macros {} {
+  set block [ord::get_db_block]
+  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set start $x
+    # abutting macros can take a cell across more than one
+    for {set hop 0} {$hop < 4} {incr hop} {
+      set inside {}
+      foreach box $macros {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set inside $box
+          break
+        }
+      }
+      if {$inside eq {}} {
+        break
+      }
+      if {[$inside xMax] <= $middle} {
+        set x [expr {[$inside xMax] + $halo}]
+      } else {
+        set x [expr {[$inside xMin] - $halo - [[$inst getMaster] getWidth]}]
+      }
+    }
+    if {$x != $start} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "clear_macros: $moved cells moved off macros"
+}
+
+# The foot band is full after repair, so cells may travel up to 50 um across and 20 um
+# up to a free site.
+set displacement {50 20}
+estimate_parasitics -placement
+repair_design
+clear_macros
+detailed_placement -max_displacement $displacement
+
+repair_timing -setup -repair_tns 100 -setup_margin 20
+clear_macros
+detailed_placement -max_displacement $displacement
+check_placement -verbose -report_file_name $stage_dir/reports/4_place_check.rpt
+estimate_parasitics -placement
+
+write_db $stage_dir/4_place.odb
+write_def $stage_dir/4_place.def
+
+# reports
+set reports $stage_dir/reports
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set vt_count {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr vt_count $vt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+set fh [open $reports/4_place.rpt w]
+puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
+puts $fh [format "cells %d, cell area %.1f um2, macro area %.1f um2, core area %.1f um2" \
+  $cells $cell_area $macro_area $core_area]
+puts $fh [format "utilization, cells over core less macros: %.1f%%" \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $fh [format "utilization, cells and macros over core: %.1f%%" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+dict for {vt count} $vt_count {
+  puts $fh [format "cells %-2s %6d %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+foreach scene $corners {
+  puts $fh [format "scene %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $scene \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+close $fh
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
+  > $reports/4_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
+
+# global route estimate, kept out of the saved database
+tee -file $reports/4_place_route.rpt {global_route -verbose -allow_congestion -congestion_report_file $reports/4_place_congestion.rpt}
+write_guides $reports/4_place.guide
+
+# layout picture
+exec $::env(KLAYOUT) -zz -r flow/util/layout_image.py >@ stdout 2>@ stderr

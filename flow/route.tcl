@@ -1,0 +1,101 @@
+source flow/common.tcl
+
+read_db $stage_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+dont_use_cells
+# flow-only constraints, as in the clock tree stage
+set_false_path -setup -from [get_ports scan_en]
+set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
+if {[llength $ram_clock_pins]} {
+  set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
+}
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+set reports $stage_dir/reports
+
+set top_layer [dict get {dde_bank M6 dde_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# global route
+pin_access
+global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns > $reports/5_grt_before_repair.rpt
+report_tns >> $reports/5_grt_before_repair.rpt
+
+# repair on global route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# The technology LEF has no antenna rules, so this reports nothing to repair.
+check_antennas -report_file $reports/5_grt_antennas.rpt
+
+write_db $stage_dir/5_1_grt.odb
+write_guides $reports/5_1_grt.guide
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set fh [open $reports/5_1_grt.rpt w]
+puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
+puts $fh [format "cells %d, cell area %.1f um2, utilization %.1f%% of the core less macros" \
+  $cells $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+foreach scene $corners {
+  puts $fh [format "scene %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $scene \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+close $fh
+report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_drv.rpt
+
+# Detailed routing takes most of the run, so it starts only close to timing.
+set worst [expr {[sta::worst_slack_scene slow max] * 1e12}]
+set floor [expr {-0.03 * [get_property [get_clocks clk] period]}]
+if {$worst < $floor} {
+  error [format "setup slack %.1f ps at global route is below %.1f ps, detailed routing not started" $worst $floor]
+}
+
+# detailed route
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_2_route_antennas.rpt
+
+write_db $stage_dir/5_2_route.odb
+
+set drc [open $reports/5_2_route_drc.rpt]
+set markers [regexp -all {violation type} [read $drc]]
+close $drc
+set fh [open $reports/5_2_route.rpt w]
+puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
+puts $fh "router violations $markers"
+close $fh

@@ -18,7 +18,22 @@ Figures are from commit `FIGURES_COMMIT` unless a row names another run. The
 design is **not signed off**. It is placed at both levels, and the bank is
 carried further as the table says. Open items stand in `signoff/pending`.
 
-TARGETS_TABLE
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +6.0 ps, top -36.6 ps, both at placement with ideal clocks | P3, P4 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank -8.8 ps, top +10.7 ps before the clock tree (repaired after it) | P3, P4 |
+| Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench, workload run |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL; the netlist run is not yet on routed netlists | testbench, latency run |
+| Utilization of a partition | 56% | 52.0% at placement, with 12% allowed for tree and repair | P3 |
+| Outline | about 1.5:1 | 305.10 x 457.65 um (1.50) | P4 floorplan |
+| Bank bucket channel | 20 um | 20.000 um | C1 floorplan check |
+| Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307 | P3, P4 |
+| SLVT share | at most 35% of cells | 0% at both levels | P3, P4 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank global route M2 to M6 | C1 floorplan check |
+| Static IR drop | 1% bank, 2% top | not yet run | |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 170,000 synthesized (15,311 a bank, 47,446 top); the planned sizes are corrected in the specification | S1, C1 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | M2 |
+| Coverage | 90% of lines and branches | 99.8%, 99.4% | testbench coverage run |
 
 What is closed: the specification and interface, the reference model, two
 protocol models, the full RTL, the self-checking testbench (twelve runs, all
@@ -26,7 +41,12 @@ passing, 26 of 30 drawn mutants and 19 of 20 control mutants caught, 99.8% of
 lines covered), constraints for both modes at both levels, synthesis, the
 floorplan, power grid, scan and placement of both levels.
 
-What is open: OPEN_LIST
+What is open: the clock trees, routing, GDS and hand-off views of
+both levels (scripts for the bank's clock tree and routing exist and have been
+tried outside the committed flow), every check of a whole `signoff run` at
+either level, flat timing with extracted parasitics, the netlist latency, scan
+shift and four-state runs on routed netlists, IR drop, and the R7 wrap run.
+Each stands in `signoff/pending`. RTL freeze has not been declared.
 
 ## Layout
 
