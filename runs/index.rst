@@ -99,6 +99,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 
      - ``m1_mutants.rst``
 
+Run V1 is ``make verify`` on the synthesized netlists of commit 52cfe0d and on
+a netlist written from run P3's database. Latency read 10 cycles for every bank
+with 24 same-cycle pairs, the four-state run had every control output known
+from core edge 8 and ring edge 4, and the SLVT share was 0.0% of 168,908 cells.
+Flat timing without parasitics gave +109.4 ps setup at SS in ``func`` and
+-8.93 ps hold at FF at ``u_bucket_high.u_macro/addr_in[7]`` in every bank,
+before any hold repair. The scan shift run failed on all 15 bank chains,
+because each ``scan_out`` port is also driven by the buffer that followed its
+RTL tie and the scan step removes only the tie. Each check was also run on bad
+inputs (``make verify-selftest``) and rejected them.
+
 Layout pictures of the placed levels are in ``img/``. The top's utilization
 counts only its own cells over the core less the eight banks, and is not held
 to the partitions' 56%.

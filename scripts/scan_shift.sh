@@ -113,7 +113,7 @@ if [ $selftest -eq 1 ]; then
   if (write_level selftest_swapped "$bank_db" "$out/swapped_chains.txt") > "$out/selftest_swapped.out" 2>&1; then
     echo "selftest: chain list with two flops swapped passed"; status=1
   else
-    echo "selftest: swapped chain list fails: $(grep -h -m1 'FAIL' "$out/selftest_swapped.trace.log" "$out/selftest_swapped.out")"
+    echo "selftest: swapped chain list fails: $(grep -m1 FAIL "$out/selftest_swapped.trace.log")"
   fi
 
   # chain 0 with the wrong inversion and chain 1 one flop longer must fail, the rest pass

@@ -147,8 +147,14 @@ for {set port 0} {$port < $ports} {incr port} {
   }
   switch [dict get $entry kind] {
     own {
-      if {$flops ne [dict get $entry members]} {
-        stop "chain $port holds [llength $flops] flops in the netlist, [llength [dict get $entry members]] listed, or another order"
+      set members [dict get $entry members]
+      if {[llength $flops] != [llength $members]} {
+        stop "chain $port holds [llength $flops] flops in the netlist, [llength $members] listed"
+      }
+      foreach flop $flops member $members position [lsearch -all $flops *] {
+        if {$flop ne $member} {
+          stop "chain $port differs from its list at flop $position: $flop in the netlist, $member listed"
+        }
       }
       if {[llength $flops] != [dict get $entry length]} {
         stop "chain $port lists length [dict get $entry length] over [llength $flops] flops"

@@ -23,7 +23,7 @@ carried further as the table says. Open items stand in `signoff/pending`.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +6.0 ps, top -36.6 ps, both at placement with ideal clocks | P3, P4 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | bank -8.8 ps, top +10.7 ps before the clock tree (repaired after it) | P3, P4 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench, workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL; the netlist run is not yet on routed netlists | testbench, latency run |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL and on the synthesized and placed netlists; not yet on routed netlists | testbench latency run, V1 |
 | Utilization of a partition | 56% | 52.0% at placement, with 12% allowed for tree and repair | P3 |
 | Outline | about 1.5:1 | 305.10 x 457.65 um (1.50) | P4 floorplan |
 | Bank bucket channel | 20 um | 20.000 um | C1 floorplan check |
@@ -44,8 +44,9 @@ floorplan, power grid, scan and placement of both levels.
 What is open: the clock trees, routing, GDS and hand-off views of
 both levels (scripts for the bank's clock tree and routing exist and have been
 tried outside the committed flow), every check of a whole `signoff run` at
-either level, flat timing with extracted parasitics, the netlist latency, scan
-shift and four-state runs on routed netlists, IR drop, and the R7 wrap run.
+either level, flat timing with extracted parasitics (8.93 ps short of hold at
+FF before any hold repair, run V1), the scan shift run (the scan step leaves a
+buffer on every `scan_out` port), the netlist runs on routed netlists, IR drop, and the R7 wrap run.
 Each stands in `signoff/pending`. RTL freeze has not been declared.
 
 ## Layout
