@@ -20,8 +20,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # post-route repair
-# Extracted wires came out up to 30 ps slower than the global route's estimate, so the
-# last misses are repaired here on extracted parasitics. The cells that change or move
+# Extracted wires came out up to 30 ps slower than the global route's estimate, and a few
+# long nets over the slew limit, so the last misses are repaired here on extracted
+# parasitics. The cells that change or move
 # lose their nets' wires, and those nets are routed again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3

@@ -14,7 +14,7 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-Figures are from commit `FIGURES_COMMIT` unless a row names another run. The
+Figures are from the runs named in each row, made on commit `52cfe0d` or, where a row says so, on an earlier netlist (run P4). The
 design is **not signed off**. It is placed at both levels, and the bank is
 carried further as the table says. Open items stand in `signoff/pending`.
 
