@@ -14,7 +14,7 @@ placed levels to the rules given here.
 
 Figures marked *estimate* rest on an abstract of the bank that was written
 from its placed database, without a clock tree or routing, or on the
-typical-only SRAM models. The placement results are those of run P1 (see
+typical-only SRAM models. The placement results are those of run P5 (see
 `Placement results`_).
 
 Bank partition
@@ -36,7 +36,7 @@ The floorplan stage sizes the core from the synthesized netlist:
 The term :math:`n_\mathrm{flop} \cdot 0.0729` is the scan swap, since an SDFHx1
 is 0.3645 um2 against 0.2916 um2 for a DFFHQNx1. The allowance :math:`g` covers
 the taps, the port and repair buffers, the clock tree and the hold buffers. It
-is set at 12%. Run P1 measured 6.7% of it at placement, which leaves about five
+is set at 12%. Run P5 measured 3.2% of it at placement, which leaves about nine
 points of the allowance for the clock tree and hold repair.
 
 The core height is fixed at 342 rows (92.34 um) and the width follows from the
@@ -46,7 +46,7 @@ spine (see `Die outline`_), because the height of the die is four bank heights
 and the die must be 1.5 times as tall as it is wide. A margin of four rows
 (1.08 um) on every side keeps the outer rails and their vias inside the die.
 
-.. list-table:: Bank outline, run P3
+.. list-table:: Bank outline, run P5
    :header-rows: 1
 
    * - Item
@@ -141,7 +141,7 @@ Power grid
      - 0.288 um straps, 10.8 um pitch
      - The bank's supply pins
 
-The static drop is 3% of the supply, shared as 1% inside a bank and 2% at the
+The static drop is 3% of the supply, divided as 1% inside a bank and 2% at the
 top, since the two add. At 0.7 V the bank has 7 mV. Its power is taken as
 25 mW (*estimate*): the SRAMs at 3.0 mW for each 256x128 and 1.8 mW for each
 256x64, 9.6 mW in all, and the logic at no more than 15.4 mW. That is 36 mA, or
@@ -165,7 +165,7 @@ Die outline
 The top's cells are counted in three parts from the netlist: the spine pair
 registers (cells under ``u_spine_pair<p>``), the DRAM link FIFO (``u_dix_link``)
 and the rest, which is the front end, the merge unit, the registers and the top
-ring node, all in the foot band. Each part gets the scan swap and the 12%
+ring node, for which the foot band is sized. Each part gets the scan swap and the 12%
 allowance, as in the bank. The floorplan stage then solves for the die:
 
 * The foot band is as tall as the foot's planned area at 56% needs over the
@@ -184,7 +184,7 @@ own cells and about 70% of M5 and 60% of M7 left by the power grid, there are
 ratio sets the spine wider than that, and its spare rows hold the long-hop
 repeaters and the clock trunk.
 
-.. list-table:: Top outline, run P4
+.. list-table:: Top outline, run P5
    :header-rows: 1
 
    * - Item
@@ -194,11 +194,11 @@ repeaters and the clock trunk.
    * - Bank abstract
      - 105.19 x 94.50 um
    * - Foot band
-     - 55.89 um
+     - 45.90 um
    * - Spine
-     - 92.56 um
+     - 85.86 um
    * - Die
-     - 305.10 x 457.65 um (1.50)
+     - 298.40 x 447.66 um (1.50)
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
@@ -238,14 +238,21 @@ The spine pair registers of pair ``p`` are fenced into the spine beside that
 pair, and the DRAM link FIFO into the north end of the spine. The link fence is
 as tall as twice the FIFO's planned area at 56% needs, because the spine's
 repeaters and scan wires also pass there. The floorplan stage records the
-fences as regions. During global placement the fences are exclusive: their
-boxes are blocked, so the front end and the merge unit stay in the foot band,
-and every cell is placed outside them. The fenced cells are then mapped into
-their box in their placed order, the blockages are removed so that repair and
-clock buffers can use the spine, and the legalizer places the fenced cells
-where they were mapped. The groups themselves are not kept, because the global
-placer diverges over groups that hold most of the spine and the detailed placer
-takes hours over them.
+fences as regions. The global placer diverges over groups that hold most of the
+spine, and the detailed placer takes hours over them, so the placement stage
+lifts the groups, places every cell, maps the fenced cells into their box in
+their placed order and legalizes them there.
+
+The foot band is where the floorplan reserves room for the front end and the
+merge unit, but placement does not hold them in it. The global placer keeps
+them at the foot of the spine and in the spine's lower part, near the spine
+pair registers. One run held them in the band by blocking the spine during
+global placement. Their long nets to the spine then crossed the banks, where
+the top has only M7, and repair put 9,253 buffers over the banks. Setup ended
+at -413 ps against -10 ps in run P5, and the global route
+overflowed. The combinational cells of a fenced unit (the link FIFO's counters,
+for example) carry no instance path in the flat netlist, so they are not fenced
+and stayed in the band, 400 um from their registers.
 
 Pins
 ~~~~
@@ -333,7 +340,7 @@ voltage by an odb script right after the floorplan, with SE on ``scan_en``. Both
 cells have only QN, so the functional inversion is unchanged. A flop that has no
 scan twin stops the flow.
 
-After the first global placement the flops of each level are stitched by
+After global placement the flops of each level are stitched by
 location into chains of at most 350 flops, on the ``scan_in`` and ``scan_out``
 ports that the RTL declares:
 
@@ -358,7 +365,7 @@ from scan-in to scan-out, one a line, by their database names (brackets
 escaped), or a line ``chain N partition u_bank<b> ...`` for a chain that passes
 into a bank.
 
-.. list-table:: Chains, runs P3 and P4
+.. list-table:: Chains, run P5
    :header-rows: 1
 
    * - Level
@@ -379,44 +386,56 @@ Bank chains pass through 120 further top-level ports, 158 in all.
 Placement results
 -----------------
 
-Runs P3 (bank) and P4 (top) are ``make place`` on the netlists whose SHA-256 begins ``3ed3600e3a65``
-(``dde_bank``) and ``ae43a17efcae`` (``dde_top``), with 4 threads a stage. Placement
-is timing driven, with ``repair_design`` and setup repair at placement, at the
-slow (WC) and fast (BC) corners with LVT and RVT cells. SLVT cells are not
-used. Clocks are ideal, and ``scan_en`` is left free so that shift paths get
-hold repair, with its setup paths cut in the flow. Setup is read at the slow corner with the SDC's 5% OCV derates, and
-the overflow from a global route that is not kept.
+Run P5 is ``make place`` on the netlists whose SHA-256 begins ``3ed3600e3a65``
+(``dde_bank``) and ``ae43a17efcae`` (``dde_top``), with 4 threads a stage, the top
+with the abstract and timing views of the bank's placed database. Each level has
+one timing-driven global placement (target density 0.70), the scan stitch, port
+buffers, ``repair_design``, legalization and setup repair with 20 ps of margin,
+at the slow (WC) and fast (BC) corners with LVT and RVT cells. A repair buffer
+that lands on a macro is moved to the macro's side that faces the middle of the
+die before legalization, since repair places buffers on the straight route of a
+long net, which can cross a bank. SLVT cells are
+not used. Clocks are ideal, and ``scan_en`` is left free so that shift paths
+get hold repair, with its setup paths cut in the flow, since both sign-off
+modes hold it by case analysis. Setup is read at the slow corner with the SDC's
+5% OCV derates, and the overflow from a global route that is not kept.
 
-.. list-table:: Runs P3 and P4
+.. list-table:: Run P5
    :header-rows: 1
 
    * - Figure
-     - ``dde_bank`` (P3)
-     - ``dde_top`` (P4)
+     - ``dde_bank``
+     - ``dde_top``
    * - Cells, cell area
-     - 17,531, 2,754 um2
-     - 61,096, 9,154 um2
+     - 17,289, 2,734 um2
+     - 61,939, 9,257 um2
    * - Utilization, cells over core less macros
-     - 52.0%
-     - 17.5% (not held to 56%)
+     - 51.6%
+     - 17.6% (not held to 56%)
+   * - Utilization, cells and macros over core
+     - 73.0%
+     - 67.3%
    * - Worst setup, TNS at SS
-     - +6.0 ps, 0
-     - -36.6 ps, -3,992 ps
+     - +23.5 ps, 0
+     - -10.2 ps, -17.2 ps
    * - Worst hold at FF, before the tree
-     - -8.8 ps
-     - +10.7 ps
+     - -10.2 ps
+     - +11.2 ps
    * - Global route overflow
      - 0
-     - not recorded
-   * - SLVT share
-     - 0%
-     - 0%
+     - 0
+   * - LVT share, SLVT share
+     - 26.5%, 0%
+     - 24.7%, 0%
+   * - Placement stage time, 4 threads
+     - 62 s
+     - 375 s
 
-Run P4 was made on the top netlist of the earlier chain counts (28 chains of
-its own) and the abstract of the bank's run P1, and it is the top's latest
-completed placement. Setup repair in P3 and P4 cuts setup paths from
-``scan_en``, which both sign-off modes hold by case analysis (record
-``p3_scan_enable.rst``).
+The top's two failing endpoints are the link FIFO's count register
+(``u_dix_link.fifo_count``). Its registers are fenced at the north end, but the
+counter's gates have no instance path in the flat netlist, so the placer puts
+them between the registers and the foot. Top timing rests on the bank's
+abstract and is an *estimate*.
 
 The layout pictures are ``build/dde_bank/reports/4_place.png`` and
 ``build/dde_top/reports/4_place.png``.
@@ -446,7 +465,16 @@ unreadable file, an unparsed line or a crash:
   specification's limits (M6 for the bank, M7 for the top), or supply straps and
   pins that do not end on the specified supply layer (M6, M9).
 
-The bank's check passed all 20 items on run P3's database in the CI trial of
-run C1, after it had failed the chain length once (386 flops with 12 chains).
-A DEF with a moved pin was also seen to fail the pin side. The top's check has
-not been run on run P4.
+On run P5 the check passed all 20 items of the bank and all 19 of the top.
+Earlier, with 12 bank chains in the RTL, it failed the bank's chain length
+(386 flops). To show that it fails on a bad input, the bank's DEF was copied
+with the pin ``req_valid`` moved to the west edge and checked with ``--def``:
+
+.. code-block:: text
+
+   FAIL pin side: 237 pins, 1 off the spine-facing east edge, first req_valid on ['west']
+   check_floorplan dde_bank: 18 passed, 2 failed
+
+The second failure in that trial was the chain length of the same earlier
+netlist. A missing database fails as ``FAIL check_floorplan: RuntimeError:
+missing build/dde_bank/4_place.odb``.

@@ -29,9 +29,6 @@ foreach inst [$block getInsts] {
 }
 set growth 0.12
 set utilization 0.56
-# The foot band also takes the repeaters of every long hop that starts there, and at 56%
-# it was too full to legalize after repair.
-set foot_utilization 0.45
 dict for {part value} $area {
   dict set area $part [expr {$value * (1.0 + $growth)}]
   puts [format "outline: %s cells %.1f um2 planned" $part [dict get $area $part]]
@@ -51,7 +48,7 @@ set spine_min 32.4
 set spine $spine_min
 for {set pass 0} {$pass < 20} {incr pass} {
   set width [expr {2 * $bank_width + $spine + 2 * $margin}]
-  set foot [expr {ceil([dict get $area foot] / $foot_utilization / ($width - 2 * $margin) / $row) * $row}]
+  set foot [expr {ceil([dict get $area foot] / $utilization / ($width - 2 * $margin) / $row) * $row}]
   set height [expr {$foot + 4 * $bank_height + 4 * $channel + 2 * $margin}]
   set spine [expr {max($spine_min, floor(($height / $aspect - 2 * $bank_width - 2 * $margin) / $site / 2) * 2 * $site)}]
 }

@@ -18,14 +18,11 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 set density 0.70
 
-# Fences are exclusive during global placement: their boxes are blocked, so that the
-# foot's logic stays in the foot band. Every cell is placed outside them, and the fenced
-# cells are then mapped into their box in their placed order. The global placer diverges
-# over fenced groups that hold most of the spine, and the detailed placer takes hours
-# over them, so the groups are not kept.
+# The fences hold most of the spine, and the global placer diverges over such groups
+# while the detailed placer takes hours over them. So the groups are lifted, and after
+# global placement the fenced cells are mapped into their box in their placed order.
 set block [ord::get_db_block]
 set fences {}
-set keepouts {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set members {}
@@ -34,35 +31,10 @@ foreach region [$block getRegions] {
     odb::dbGroup_destroy $group
   }
   dict set fences [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
-  lappend keepouts [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbRegion_destroy $region
 }
 
-# The initial placement would start every cell in the blocked spine, and the global placer
-# then diverges, so with fences the cells start spread evenly over the foot band.
-set first_pass {}
-if {[dict size $fences]} {
-  set core [$block getCoreArea]
-  set foot_top [tcl::mathfunc::min {*}[lmap fence [dict values $fences] {lindex $fence 1}]]
-  set index 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    incr index
-    set u [expr {fmod($index * 0.7548776662, 1.0)}]
-    set v [expr {fmod($index * 0.5698402910, 1.0)}]
-    $inst setLocation [expr {[$core xMin] + round($u * [$core dx])}] \
-      [expr {[$core yMin] + round($v * ($foot_top - [$core yMin]))}]
-    $inst setPlacementStatus PLACED
-  }
-  set first_pass -skip_initial_place
-}
-
-# One timing-driven pass. The buffers that it would keep land on long nets in the blocked
-# spine, so its resizing is reverted, and repair_design buffers once the spine is open. A
-# second pass, with the fenced cells held in the blocked spine, diverges.
-global_placement -density $density -timing_driven -keep_resize_below_overflow 0 {*}$first_pass
+global_placement -density $density -timing_driven
 
 dict for {name fence} $fences {
   lassign $fence x0 y0 x1 y1 members
@@ -81,11 +53,9 @@ dict for {name fence} $fences {
   puts "fence $name: [llength $members] cells mapped in"
 }
 
+# chains follow the placed flops
 scan_stitch $stage_dir/scan_chains.txt
 buffer_ports
-foreach keepout $keepouts {
-  odb::dbBlockage_destroy $keepout
-}
 
 # Repair puts buffers on the straight route of a long net, which can cross a bank, farther
 # from a free row than the legalizer searches. Such cells move across to the macro's side
@@ -133,8 +103,7 @@ proc clear_macros {} {
   puts "clear_macros: $moved cells moved off macros"
 }
 
-# The foot band is full after repair, so cells may travel up to 50 um across and 20 um
-# up to a free site.
+# Fenced cells and repair buffers may travel up to 50 um across and 20 um up to a free site.
 set displacement {50 20}
 estimate_parasitics -placement
 repair_design

@@ -76,6 +76,28 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 17.5%
      - 61,096
      - 28 and 12 chains, bank abstract from P1
+   * - P5
+     - bank
+     - placement
+     - +23.5
+     - 0
+     - -10.2
+     - 0
+     - 
+     - 51.6%
+     - 17,289
+     - final chain counts
+   * - P5
+     - top
+     - placement
+     - -10.2
+     - -17.2
+     - +11.2
+     - 0
+     - 
+     - 17.6%
+     - 61,939
+     - ``p5_foot_band.rst``
    * - C1
      - both
      - CI steps

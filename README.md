@@ -14,22 +14,22 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-Figures are from the runs named in each row, made on commit `52cfe0d` or, where a row says so, on an earlier netlist (run P4). The
+Figures are from the runs named in each row, made on the netlists of commit `52cfe0d` (run P5 with the placement flow of the commit after it). The
 design is **not signed off**. It is placed at both levels, and the bank is
 carried further as the table says. Open items stand in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +6.0 ps, top -36.6 ps, both at placement with ideal clocks | P3, P4 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank -8.8 ps, top +10.7 ps before the clock tree (repaired after it) | P3, P4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +23.5 ps, top -10.2 ps (TNS -17.2 ps), both at placement with ideal clocks | P5 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank -10.2 ps, top +11.2 ps before the clock tree (repaired after it) | P5 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench, workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL and on the synthesized and placed netlists; not yet on routed netlists | testbench latency run, V1 |
-| Utilization of a partition | 56% | 52.0% at placement, with 12% allowed for tree and repair | P3 |
-| Outline | about 1.5:1 | 305.10 x 457.65 um (1.50) | P4 floorplan |
+| Utilization of a partition | 56% | 51.6% at placement, with 12% allowed for tree and repair | P5 |
+| Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | P5 |
 | Bank bucket channel | 20 um | 20.000 um | C1 floorplan check |
-| Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307 | P3, P4 |
-| SLVT share | at most 35% of cells | 0% at both levels | P3, P4 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank global route M2 to M6 | C1 floorplan check |
+| Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307 | P5 |
+| SLVT share | at most 35% of cells | 0% at both levels | P5 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank M2 to M6, top M2 to M7 in global route; floorplan check 20/20 and 19/19 | P5 |
 | Static IR drop | 1% bank, 2% top | not yet run | |
 | Cells | about 186,000 (21,000 a bank, 18,000 top) | 170,000 synthesized (15,311 a bank, 47,446 top); the planned sizes are corrected in the specification | S1, C1 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | M2 |
