@@ -1,56 +1,23 @@
 source flow/common.tcl
 
-read_db $stage_dir/4_place.odb
+# The tree is built in a session of its own (CTS_STEP=tree), and the rest runs on its
+# database in a second one: in the session that built the tree, reading the SDC again
+# crashed the timer (in set_load on the supply ports of the bank, in all_registers at
+# the top).
+set step $::env(CTS_STEP)
+if {$step eq "tree"} {
+  read_db $stage_dir/4_place.odb
+} else {
+  read_db $stage_dir/5_cts_tree.odb
+  set ::clock_tree_built 1
+}
 read_constraints
 dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock gates
-# Synthesis maps every gate to ICGx1 RVT, whose slow output made the gated subtrees up to
-# 140 ps late against the free registers. ICGx4 LVT drives the subtree root hard enough
-# for the tree builder to balance gated and free branches within about 40 ps.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-  }
-}
-
-# Macro clock pins are taken off the clock before the tree is built and hung on it
-# afterwards, each at the point that meets its own target. The tree builder would put
-# SRAMs on a macro tree of their own, clocked well apart from the registers, and knows
-# nothing of a bank's own insertion delay.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set macro_pins [$inst getName] [$pin getNet]
-    $pin disconnect
-  }
-}
-
-set tree_buffer BUFx12f_ASAP7_75t_L
-set trunk_buffer BUFx16f_ASAP7_75t_L
-
-# new buffer at x y (um), from net input to a new net of the given name
-proc add_buffer {master name input output x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $output]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# Top: a trunk up the centre of the spine, from the foot band to the last pair, with a
-# tap at the foot and at each pair. Each tap drives the registers and clock gates around
-# it through a tree of its own; the pair's banks are hung on the trunk after the tree.
+# top: banks, pairs and the spine between them
 if {$level eq "dde_top"} {
   set banks {}
   foreach inst [$block getInsts] {
@@ -80,45 +47,85 @@ if {$level eq "dde_top"} {
     lassign [[[dict get $banks [expr {2 * $pair}]] findITerm clk] getAvgXY] found pin_x pin_y
     dict set tap_y pair$pair [expr {$pin_y / double($dbu)}]
   }
-
-  # each register and clock gate goes to the tap of the band it stands in
-  set clock_net [[$block findBTerm clk] getNet]
-  set members {}
-  foreach iterm [$clock_net getITerms] {
-    set y [lindex [[$iterm getInst] getLocation] 1]
-    set tap foot
-    foreach pair $pairs {
-      if {$y >= [dict get $rows $pair]} {
-        set tap pair$pair
-      }
-    }
-    dict lappend members $tap $iterm
-  }
-
-  set input $clock_net
-  dict for {tap y} $tap_y {
-    set input [add_buffer $trunk_buffer clkbuf_trunk_$tap $input clknet_trunk_$tap $spine_x $y]
-    set regs [add_buffer $tree_buffer clkbuf_tap_$tap $input clknet_tap_$tap $spine_x [expr {$y + 2.0}]]
-    foreach iterm [dict get $members $tap] {
-      $iterm disconnect
-      $iterm connect $regs
-    }
-    puts "clock tap $tap at [format %.1f $y] um: [llength [dict get $members $tap]] registers and gates"
-  }
 }
 
-# register trees, each clock gate's output its own subtree
-clock_tree_synthesis -root_buf $trunk_buffer \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -balance_levels -repair_clock_nets
-estimate_parasitics -placement
+# new buffer at x y (um), from net input to a new net of the given name
+proc add_buffer {master name input output x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
 
-# Reading the SDC again right after the tree is built crashes in set_load on the supply
-# ports, unless the timer is told first that the netlist has changed.
-sta::network_changed
-set ::clock_tree_built 1
-read_constraints
+if {$step eq "tree"} {
+  # clock gates
+  # Synthesis maps every gate to ICGx1 RVT, whose slow output made the gated subtrees up
+  # to 140 ps late against the free registers. ICGx4 LVT drives the subtree root hard
+  # enough for the tree builder to balance gated and free branches within about 40 ps.
+  set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+
+  # Macro clock pins are taken off the clock before the tree is built and hung on it
+  # afterwards, each at the point that meets its own target. The tree builder would put
+  # SRAMs on a macro tree of their own, clocked well apart from the registers, and knows
+  # nothing of a bank's own insertion delay.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      [$inst findITerm clk] disconnect
+    }
+  }
+
+  set tree_buffer BUFx12f_ASAP7_75t_L
+  set trunk_buffer BUFx16f_ASAP7_75t_L
+
+  # Top: a trunk up the centre of the spine, from the foot band to the last pair, with a
+  # tap at the foot and at each pair. Each tap drives the registers and clock gates around
+  # it through a tree of its own; the pair's banks are hung on the trunk after the tree.
+  if {$level eq "dde_top"} {
+    # each register and clock gate goes to the tap of the band it stands in
+    set clock_net [[$block findBTerm clk] getNet]
+    set members {}
+    foreach iterm [$clock_net getITerms] {
+      set y [lindex [[$iterm getInst] getLocation] 1]
+      set tap foot
+      foreach pair $pairs {
+        if {$y >= [dict get $rows $pair]} {
+          set tap pair$pair
+        }
+      }
+      dict lappend members $tap $iterm
+    }
+
+    set input $clock_net
+    dict for {tap y} $tap_y {
+      set input [add_buffer $trunk_buffer clkbuf_trunk_$tap $input clknet_trunk_$tap $spine_x $y]
+      set regs [add_buffer $tree_buffer clkbuf_tap_$tap $input clknet_tap_$tap $spine_x [expr {$y + 2.0}]]
+      foreach iterm [dict get $members $tap] {
+        $iterm disconnect
+        $iterm connect $regs
+      }
+      puts "clock tap $tap at [format %.1f $y] um: [llength [dict get $members $tap]] registers and gates"
+    }
+  }
+
+  # register trees, each clock gate's output its own subtree
+  clock_tree_synthesis -root_buf $trunk_buffer \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -balance_levels -repair_clock_nets
+  write_db $stage_dir/5_cts_tree.odb
+  exit
+}
 estimate_parasitics -placement
 
 # late clock arrival at a pin at the slow corner, in ps
@@ -223,13 +230,20 @@ proc hang_branch {name pins x y target} {
   return $actual
 }
 
+# macro clock pins left open by the tree step
+set open_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
+    lappend open_macros $inst
+  }
+}
+
 set register_mean [mean_register_arrival]
 puts [format "register mean arrival %.1f ps" $register_mean]
 
 # each SRAM on the registers' mean
 set index 0
-dict for {name net} $macro_pins {
-  set ram [$block findInst $name]
+foreach ram $open_macros {
   if {![string match fakeram* [[$ram getMaster] getName]]} {
     continue
   }
@@ -242,10 +256,11 @@ dict for {name net} $macro_pins {
 }
 
 # Each bank pair on the trunk, early by the bank's own insertion delay: the mean of the
-# clock tree path arcs in its slow-corner view. If the trunk reaches a pair too late for
-# that, every tap's register tree is delayed by the difference first.
+# clock tree path arcs in its slow-corner view, which is the routed bank's here (see
+# flow/mk/route.mk). If the trunk reaches a pair too late for that, every tap's register
+# tree is delayed by the difference first.
 if {$level eq "dde_top"} {
-  set view [open $bank_dir/views/dde_bank_slow.lib]
+  set view [open $bank_dir/abstract/dde_bank_slow.lib]
   set text [read $view]
   close $view
   set arcs {}
@@ -254,7 +269,7 @@ if {$level eq "dde_top"} {
   foreach type {min max} {
     set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"} $type]
     if {![regexp $pattern $clock_pin -> value]} {
-      error "no ${type}_clock_tree_path arc on clk in $bank_dir/views/dde_bank_slow.lib"
+      error "no ${type}_clock_tree_path arc on clk in $bank_dir/abstract/dde_bank_slow.lib"
     }
     lappend arcs $value
   }
@@ -332,8 +347,9 @@ detailed_placement
 
 # timing repair
 # scan_en is held constant in every sign-off mode, and left free here only so that shift
-# paths get hold repair, so its own paths are not repaired for setup
-set_false_path -setup -from [get_ports scan_en]
+# paths get hold repair. The scan ports matter for setup only in shift mode, at 10 ns, so
+# their own paths are not repaired for setup.
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
 # SRAM inputs get extra hold margin in the flow, since the macro view is typical only
 set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
 if {[llength $ram_clock_pins]} {
@@ -342,8 +358,8 @@ if {[llength $ram_clock_pins]} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Scan shift paths run straight from QN to SI, so skew between gated subtrees makes most of
-# the hold misses. The HB delay cells, which the platform's *xp* pattern bars, take about
-# a third of the cells that buffers do.
+# the hold misses. With buffers alone the repair stopped at the buffer limit (RSZ-0060),
+# so the HB delay cells, which the platform's *xp* pattern bars, are freed for it.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5

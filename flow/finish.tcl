@@ -3,71 +3,10 @@ source flow/common.tcl
 read_db $stage_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
-dont_use_cells
 set block [ord::get_db_block]
 set reports $stage_dir/reports
-
-# flow-only constraints, as in the clock tree stage
-set_false_path -setup -from [get_ports scan_en]
-set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
-if {[llength $ram_clock_pins]} {
-  set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
-}
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-
-set top_layer [dict get {dde_bank M6 dde_top M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-# post-route repair
-# Extracted wires came out up to 30 ps slower than the global route's estimate, and a few
-# long nets over the slew limit, so the last misses are repaired here on extracted
-# parasitics. The cells that change or move
-# lose their nets' wires, and those nets are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_repair.spef
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/6_repair.spef
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3
-set_dont_use $delay_cells
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "post-route repair: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/6_repair_congestion.rpt
-detailed_route -output_drc $reports/6_repair_drc.rpt -droute_end_iter 64 -verbose 1
-set drc [open $reports/6_repair_drc.rpt]
-set markers [regexp -all {violation type} [read $drc]]
-close $drc
-file delete $stage_dir/6_repair.spef
+# the scan ports matter for setup only in shift mode, at 10 ns
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
@@ -111,7 +50,6 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set fh [open $reports/6_final.rpt w]
 puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
-puts $fh "router violations after the post-route repair $markers"
 puts $fh [format "cells %d, cell area %.1f um2, utilization %.1f%% of the core less macros" \
   $cells $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 foreach scene $corners {
@@ -203,11 +141,12 @@ foreach clock [all_clocks] {
     set ports {}
     foreach pin [all_registers -clock $clock -clock_pins] {
       set arrival [clock_arrival $pin $corner]
-      if {$arrival eq "" || ![is_register [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$arrival eq "" || ![is_register $inst]} {
         continue
       }
       lappend all $arrival
-      if {[dict exists $port_regs [get_full_name [get_cells -of_objects $pin]]]} {
+      if {[dict exists $port_regs [$inst getName]]} {
         lappend ports $arrival
       }
     }

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 dont_use_cells
 # flow-only constraints, as in the clock tree stage
-set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
 set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
 if {[llength $ram_clock_pins]} {
   set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
@@ -25,13 +25,15 @@ report_wns > $reports/5_grt_before_repair.rpt
 report_tns >> $reports/5_grt_before_repair.rpt
 
 # repair on global route parasitics
-repair_design
+# The margins cover the extracted wires, on which setup came out 30 to 40 ps worse than
+# on this estimate, and a few long nets went over the slew limit.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells

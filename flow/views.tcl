@@ -35,6 +35,7 @@ read_sdc $::env(SDC)
 
 file mkdir $stage_dir/views
 write_timing_model -library_name dde_bank_$corner -cell_name dde_bank $stage_dir/views/dde_bank_$corner.lib
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/views/dde_bank.lef
 }

@@ -1,0 +1,305 @@
+Clock structure
+===============
+
+The engine has two clocks. ``clk`` runs the core at 941 ps and is balanced
+across both levels, so that a bank's registers and the spine registers that
+talk to it see one clock. ``ring_clk`` runs the register ring at 10 ns and is
+asynchronous to ``clk``, so its tree only needs to be short. Both enter the
+bank on its spine-facing edge and the top on its south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Bank sinks
+     - Top sinks
+   * - ``clk``
+     - 941 ps
+     - 30 ps, 8 ps
+     - 4,244 registers, 39 clock gates, 4 SRAMs
+     - 11,351 registers, 147 clock gates, 8 banks
+   * - ``ring_clk``
+     - 10 ns
+     - 30 ps, 8 ps
+     - 82 registers
+     - 84 registers, 8 banks
+
+Both levels build their trees in ``flow/cts.tcl``, which finds every object it
+needs by query: the clock gates by their cell, the SRAMs and banks as block
+macros, the pairs from the banks' names and places, and the spine from the
+banks' inner edges. Clock nets are estimated with the resistance of M5 (19
+ohm/um, against the platform's average of 51) and routed on M4 to M6 in the
+bank and M4 to M7 at the top.
+
+Bank partition
+--------------
+
+Register tree
+~~~~~~~~~~~~~
+
+The tree builder runs from the ``clk`` pin with the settings below. LVT
+buffers keep the insertion delay low, which matters because the top has to
+match it (see `Top level`_). Every clock gate's output gets a subtree of its
+own, and the tree builder then balances the gated subtrees against the free
+registers by adding delay buffers to the early branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Root buffer
+     - BUFx16f_ASAP7_75t_L
+   * - Tree buffers
+     - BUFx4, BUFx8 and BUFx12f, LVT
+   * - Sink clusters
+     - 16 sinks, 30 um across
+   * - Level balancing
+     - on, across clock gates
+
+Synthesis maps every clock gate to ICGx1 RVT. Driving the subtree root from
+that cell left the gated registers up to 140 ps behind the free ones at the
+slow corner. The flow swaps all 39 gates to ICGx4 LVT before the tree is built,
+which brought the spread of the registers' arrival at the slow corner from
+280-420 ps to about 320-355 ps in the same placement.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The tree builder would put the four SRAM clock pins on a macro tree of their
+own, balanced only among themselves. The SRAM clock pins are therefore taken
+off ``clk`` before the tree is built. Afterwards each SRAM gets a BUFx8 of its
+own, placed just outside the macro halo beside its clock pin, and fed from the
+point of the register tree (above every clock gate, within 80 um) whose
+arrival plus the new buffer and its wire best meets the mean arrival at the
+registers. The first choice uses an estimate of that extra delay, and the
+estimate is corrected from the measured arrival before the choice is made
+again. In the final run the registers' mean late arrival at SS was 326 ps
+after the tree, and the four SRAM clocks arrived at 330, 330, 336 and 339 ps.
+
+Timing repair after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that
+the port budgets count from the mean arrival of the built tree. Setup is
+repaired with a 10 ps margin and hold with a 5 ps margin at both corners.
+Three flow-only settings apply in every stage from the tree on:
+
+- ``scan_en`` is left free in the flow so that the shift paths get hold
+  repair, but it is held constant in every sign-off mode. The scan ports
+  matter for setup only in shift mode, at 10 ns, so the paths from
+  ``scan_en`` and ``scan_in*`` get no setup repair.
+- The SRAM clock pins carry 12 ps of hold uncertainty on top of the SDC's
+  8 ps, since their views are typical only and signoff derates them by 10%.
+- Hold repair may use the HB delay cells, which the platform's ``*xp*``
+  pattern bars. Most hold misses are scan shift paths from QN straight to SI,
+  between registers of different gated subtrees. With buffers alone the
+  repair stopped at the resizer's buffer limit (RSZ-0060) after 3,586 cells.
+
+The first stage of the ring node's core reset synchronizer takes ``rst_n``
+from outside, with the port's 470 ps budget counted from the mean arrival of
+``clk`` and a bound of 941 ps in all. It is fed straight from the port's input
+buffer and placed beside it. That path went from -7 ps after the tree to
++83 ps at sign-off.
+
+Setup at the slow corner came out 30 to 40 ps worse on the extracted layout
+than on the global route's estimate, so the repair after global routing works
+to a setup margin of 25 ps and a slew margin of 20%.
+
+Bank clock figures
+~~~~~~~~~~~~~~~~~~
+
+Measured on the final bank (``build/dde_bank/reports/6_clock.rpt``), from
+extracted parasitics with the SDC's drivers and derates. An arrival is taken
+midway between the early and the late arrival at the corner, and the insertion
+delay is the mean over the registers. The port registers are those reached
+from a port, other than scan and clock ports, through logic alone.
+
+.. list-table:: Bank clock arrival, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (insertion)
+     - Earliest
+     - Latest
+     - Port registers
+     - Port registers against the mean
+   * - ``clk``
+     - SS
+     - 4,244
+     - 283.0
+     - 262.8
+     - 304.5
+     - 420
+     - -6.8 to +20.6
+   * - ``clk``
+     - FF
+     - 4,244
+     - 163.8
+     - 151.0
+     - 178.2
+     - 420
+     - -3.8 to +10.7
+   * - ``ring_clk``
+     - SS
+     - 82
+     - 89.3
+     - 88.3
+     - 93.6
+     - 36
+     - -1.0 to +4.3
+   * - ``ring_clk``
+     - FF
+     - 82
+     - 48.3
+     - 47.4
+     - 51.7
+     - 36
+     - -0.9 to +3.4
+
+Sign-off read the same mean at SS (283 ps), 42 ps of skew, port registers
+within 20.6 ps of the mean (the limit is 30 ps) and 31.5 ps of clock slew at
+TT (the limit is 60 ps).
+
+The bank's timing views carry the insertion delay as clock tree path arcs on
+``clk``. They are written without the port's driving cell and so read lower
+than the table. On the rising edge they are 192.9 and 247.7 ps at SS, 147.6
+and 188.9 ps at TT and 121.8 and 156.3 ps at FF (shortest and longest).
+
+Top level
+---------
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+``clk`` enters at the foot of the spine. A trunk of BUFx16f LVT buffers runs up
+the centre of the spine, one at the middle of the foot band and one level with
+each pair's clock pins, about 100 um apart. Each trunk buffer feeds the next
+one and a tap buffer (BUFx12f) beside it. The registers and clock gates of the
+top are divided into bands by their height: the foot band below the first
+pair, and one band for each pair from the bottom of its banks to the bottom of
+the next. Each band hangs on its own tap, and the tree builder builds the
+tree below each tap and balances the taps' trees against each other.
+The tree builder also buffers the trunk segments again, two buffers each.
+
+Banks
+~~~~~
+
+The banks' clock pins are taken off ``clk`` before the tree is built, as the
+SRAMs are in the bank. Each pair then gets one BUFx8 in the spine between its
+two clock pins, fed from the point of the trunk or tap trees that makes the
+banks' registers arrive with the top's: at the mean arrival of the top's
+registers less the bank's insertion delay. The insertion delay is the mean of
+the two clock tree path arcs on ``clk`` in the bank's slow view.
+
+The trunk reaches the last pair last. If it reaches that pair too late to
+meet the target, every tap's tree is delayed first, by HB4 delay cells at the
+tap's root, until it can.
+
+``ring_clk``
+~~~~~~~~~~~~
+
+The tree builder builds ``ring_clk`` from its pin at the south-west corner,
+over the top ring node's registers and the eight banks' ``ring_clk`` pins.
+
+Top clock figures
+~~~~~~~~~~~~~~~~~
+
+The top has been built through global routing so far, against the views of an
+earlier routed bank (its clock tree path arcs were 2 to 4 ps above the final
+bank's). The figures below come from that database with global-route
+parasitics and are *estimates*.
+
+The taps took 1,503 registers and gates in the foot band, 1,767 at pair 0,
+179 at pair 1, 10 at pair 2 and 69 at pair 3. With the trunk as the tree
+builder left it, the registers' mean late arrival at SS was 643 ps, and the
+last pair's banks could not be met, so every tap got one HB4 cell (77 ps).
+The mean then rose to 728 ps, and the target for the bank clock pins became
+728 - 223 = 505 ps. The four pair branches reached 509, 479, 508 and 495 ps.
+
+.. list-table:: Top clock arrival after global routing, ps (estimate)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (insertion)
+     - Earliest
+     - Latest
+     - Port registers
+     - Port registers against the mean
+   * - ``clk``
+     - SS
+     - 11,351
+     - 699.3
+     - 660.5
+     - 728.4
+     - 490
+     - -18.8 to +17.8
+   * - ``clk``
+     - FF
+     - 11,351
+     - 421.5
+     - 396.5
+     - 452.7
+     - 490
+     - -15.1 to +15.8
+   * - ``ring_clk``
+     - SS
+     - 84
+     - 488.7
+     - 483.6
+     - 576.7
+     - 33
+     - -5.1 to +88.0
+   * - ``ring_clk``
+     - FF
+     - 84
+     - 290.7
+     - 286.6
+     - 376.5
+     - 33
+     - -4.1 to +85.8
+
+The insertion delay of ``clk`` is set by the trunk, whose segments the tree
+builder buffers again, and the bank's own insertion behind the last pair. The worst setup path at
+global routing (-79 ps at SS) runs inside the DRAM-index link between
+registers 110 ps apart in arrival, so the balance within the pair 3 tap is the
+first thing to improve. Flat timing across both levels has not been run.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``make cts-LEVEL``
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+   * - ``make route-LEVEL``
+     - ``flow/route.tcl``
+     - ``5_1_grt.odb``, ``5_2_route.odb``
+   * - ``make final-LEVEL``
+     - ``flow/finish.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``
+   * - ``make views``
+     - ``flow/views.tcl``
+     - ``views/dde_bank.lef`` and a Liberty model for each of slow, fast
+       and typical
+   * - ``make gds-LEVEL``
+     - ``flow/gds.py``
+     - ``6_final.gds``, ``reports/6_final.png``
+
+Each stage reruns when the content of its inputs changes. Detailed routing
+starts only when global routing has no overflow and the worst setup slack at
+the slow corner is within 3% of the period. The bank's views are written from
+the routed bank, one corner a session, from the SDC with
+``::writing_timing_model`` set (no driving cells) and ``scan_en`` free, so that
+the models keep their shift arcs.
