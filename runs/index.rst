@@ -98,6 +98,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 17.6%
      - 61,939
      - ``p5_foot_band.rst``
+   * - R1
+     - bank
+     - sign-off run
+     - +6.3
+     - 0
+     - +2.5
+     - 0
+     - 1
+     - 
+     - 20,517
+     - ``r1_bank_signoff.rst``
    * - C1
      - both
      - CI steps
