@@ -10,6 +10,7 @@ OP_DROPS_ALLOWED = 0x05
 OP_RING_RANGE = 0x06
 OP_RING_ADD = 0x07
 OP_SUM_CHECK = 0x08
+OP_REPEAT = 0x09
 
 SCRIPT_BITS = 176
 RESULT_BITS = 48
@@ -78,6 +79,12 @@ class SumCheck:
     expected: int | None = None
 
 
+# the next beat, sent count times while the script goes on
+@dataclass
+class Repeat:
+    count: int
+
+
 # a read checked exactly where the model can, else as a range
 @dataclass
 class RingCheck:
@@ -124,6 +131,8 @@ def encode_op(op):
         code, payload = OP_RING_ADD, _ring_fields(op.node, op.register, 0)
     elif isinstance(op, SumCheck):
         code, payload = OP_SUM_CHECK, op.expected & MASK32
+    elif isinstance(op, Repeat):
+        code, payload = OP_REPEAT, op.count & MASK32
     else:
         raise TypeError(f"no encoding for {op!r}")
     return code << 168 | payload
@@ -157,7 +166,30 @@ def decode_op(word):
         return RingAdd(node, register)
     if code == OP_SUM_CHECK:
         return SumCheck(low)
+    if code == OP_REPEAT:
+        return Repeat(low)
     raise ValueError(f"unknown script op 0x{code:02x}")
+
+
+def expand_repeats(ops):
+    expanded = []
+    count = None
+    for op in ops:
+        if isinstance(op, Repeat):
+            if count is not None:
+                raise ValueError("a repeat must be followed by a beat")
+            count = op.count
+            continue
+        if count is not None:
+            if not isinstance(op, Beat):
+                raise ValueError(f"a repeat is followed by {op!r}, not a beat")
+            expanded += [op] * count
+            count = None
+            continue
+        expanded.append(op)
+    if count is not None:
+        raise ValueError("the script ends in a repeat")
+    return expanded
 
 
 def encode_candidate(candidate):
@@ -223,7 +255,7 @@ def write_case(folder, ops, results, flits, candidates):
 
 def read_case(folder):
     folder = Path(folder)
-    ops = [decode_op(word) for word in read_hex(folder / "script.hex", SCRIPT_BITS)]
+    ops = expand_repeats([decode_op(word) for word in read_hex(folder / "script.hex", SCRIPT_BITS)])
     results = read_hex(folder / "results.hex", RESULT_BITS)
     flits = read_hex(folder / "flits.hex", FLIT_BITS)
     candidates = [decode_candidate(index, word)

@@ -22,6 +22,12 @@ WAYS = 4
 WINDOW_CHUNKS = 512
 KEEP_PER_BEAT = 4
 
+# scrubber
+# an idle bank scrubs a bucket every seven cycles, so a drain and this many idle
+# cycles give every bucket two scrubs
+SETTLE_CYCLES = 4096
+SCRUB_BOUND_CYCLES = 1 << 17
+
 ADDR_MASK = (1 << ADDR_W) - 1
 CHUNK_MODULUS = 1 << CHUNK_W
 MASK32 = 0xFFFF_FFFF
@@ -132,13 +138,14 @@ def is_anchor(anchor, value):
 # bank
 
 class Way:
-    __slots__ = ("valid", "rank", "tag", "chunk", "offset", "errors")
+    __slots__ = ("valid", "rank", "tag", "chunk", "serial", "offset", "errors")
 
     def __init__(self, rank):
         self.valid = False
         self.rank = rank
         self.tag = 0
         self.chunk = 0
+        self.serial = 0
         self.offset = 0
         self.errors = 0
 
@@ -161,35 +168,77 @@ class Bank:
         self.buckets = [[Way(rank) for rank in range(WAYS)] for _ in range(BUCKETS)]
         self.descriptors = [None] * (1 << SLOT_W)
         self.newest = None
+        # newest chunk counted without the wrap
+        self.serial = None
         self.err_inject = 0
         self.lookups = 0
         self.hits = 0
-        self.single_errors = 0
-        self.double_errors = 0
+        # low and high counts of the errors already read, and buckets with unread ones
+        self.corrected = [0, 0]
+        self.uncorrectable = [0, 0]
+        self.unread = set()
 
     def write_descriptor(self, chunk, descriptor):
         self.descriptors[chunk % (1 << SLOT_W)] = descriptor
+        if self.newest is None:
+            self.serial = chunk
+        else:
+            self.serial += (chunk - self.newest) % CHUNK_MODULUS
         self.newest = chunk
 
-    def age(self, chunk):
+    def serial_of(self, chunk):
+        # the open chunk is the one after the newest
+        if self.newest is None:
+            return chunk
+        age = (self.newest - chunk) % CHUNK_MODULUS
+        return self.serial + 1 if age == CHUNK_MODULUS - 1 else self.serial - age
+
+    def age(self, way):
+        # The age is not taken modulo 2^19, so an expired entry stays expired until it
+        # is replaced. The scrubber clears it long before its chunk number comes round.
         if self.newest is None:
             return None
-        return (self.newest - chunk) % CHUNK_MODULUS
+        return self.serial - way.serial
+
+    def count_errors(self, errors, low, high):
+        counter = self.corrected if errors == 1 else self.uncorrectable
+        counter[0] += low
+        counter[1] += high
+
+    def error_bounds(self, errors):
+        low, high = self.corrected if errors == 1 else self.uncorrectable
+        unread = sum(way.errors == errors
+                     for bucket in self.unread for way in self.buckets[bucket])
+        return low, high + unread
+
+    def scrub(self):
+        # every unread error is read once, and an uncorrectable way is written back invalid
+        for bucket in self.unread:
+            for way in self.buckets[bucket]:
+                if way.errors:
+                    self.count_errors(way.errors, 1, 1)
+                    way.valid = way.valid and way.errors < 2
+                    way.errors = 0
+        self.unread.clear()
 
     def serve(self, tag, bucket, chunk, offset):
         self.lookups += 1
         ways = self.buckets[bucket]
-        for number, way in enumerate(ways):
-            if way.errors > 2:
-                raise ModelError(f"way {number} of bucket {bucket} read with {way.errors} "
-                                 "inverted check bits, which has no specified outcome")
+
+        # An unread error is counted once, or twice when this read meets the scrub of
+        # the bucket in flight and cancels its write-back.
+        for way in ways:
+            if way.errors:
+                self.count_errors(way.errors, 1, 2)
+        self.unread.discard(bucket)
+
         usable = [way.valid and way.errors < 2 for way in ways]
-        ages = [self.age(way.chunk) for way in ways]
+        ages = [self.age(way) for way in ways]
 
         hit = None
         for number, way in enumerate(ways):
             if usable[number] and way.tag == tag and ages[number] is not None \
-                    and ages[number] < WINDOW_CHUNKS:
+                    and 0 <= ages[number] < WINDOW_CHUNKS:
                 hit = number
                 break
 
@@ -201,7 +250,7 @@ class Bank:
             self.hits += 1
         else:
             matched = None
-            expired = [age is not None and WINDOW_CHUNKS <= age <= CHUNK_MODULUS - 2 for age in ages]
+            expired = [age is not None and age >= WINDOW_CHUNKS for age in ages]
             chosen = None
             for number, way in enumerate(ways):
                 if usable[number] and not expired[number] and way.tag == tag:
@@ -226,6 +275,7 @@ class Bank:
             entry.valid = True
             entry.tag = tag
             entry.chunk = chunk
+            entry.serial = self.serial_of(chunk)
             entry.offset = offset
 
         # the write-back leaves corrected ways clean and uncorrectable ones invalid
@@ -236,11 +286,12 @@ class Bank:
 
         if self.err_inject & ERR_INJECT_ARMED:
             bits = bin(self.err_inject & 0x7F).count("1")
+            if bits > 2:
+                raise ModelError(f"{bits} inverted check bits in bucket {bucket} have no "
+                                 "specified outcome")
             ways[(self.err_inject >> 8) & 3].errors = bits
-            if bits == 1:
-                self.single_errors += 1
-            elif bits == 2:
-                self.double_errors += 1
+            if bits:
+                self.unread.add(bucket)
             self.err_inject &= ~ERR_INJECT_ARMED
         return matched
 
@@ -350,7 +401,13 @@ class Engine:
             self.replay_dropped += 1
         else:
             self.issued += 1
-            matched = self.banks[bank].serve(value >> 11, (value >> 3) & 0xFF, chunk, offset)
+            bucket = (value >> 3) & 0xFF
+            target = self.banks[bank]
+            armed = target.err_inject & ERR_INJECT_ARMED
+            if self.mark is not None and (armed or bucket in target.unread):
+                raise ModelError(f"the anchor at 0x{address:x} meets an injected error in bank "
+                                 f"{bank} after the drops mark, so the counts depend on the drops")
+            matched = target.serve(value >> 11, bucket, chunk, offset)
             slot = make_slot(address, matched)
             self.results.append(slot)
             if matched is None:
@@ -358,6 +415,12 @@ class Engine:
             else:
                 self.hits += 1
         self.candidates.append(fmt.Candidate(index, bank, chunk, offset, value, address, slot))
+
+    def wait(self, cycles, drained):
+        # the scrubber has surely read every bucket by the end of such a wait
+        if cycles >= SCRUB_BOUND_CYCLES or drained and cycles >= SETTLE_CYCLES:
+            for bank in self.banks:
+                bank.scrub()
 
     def allow_drops(self):
         if self.mark is None:
@@ -429,10 +492,9 @@ class Engine:
                 return self._counter(before, before + after)
             value = bank.hits
         elif register == REG_CORRECTED:
-            # the scrubber may read an injected entry before any request does
-            return self._counter(0, bank.single_errors)
+            return self._counter(*bank.error_bounds(1))
         elif register == REG_UNCORRECTABLE:
-            return self._counter(0, bank.double_errors)
+            return self._counter(*bank.error_bounds(2))
         else:
             value = 0
         return value, value
@@ -500,7 +562,7 @@ def evaluate(ops, dropped=()):
         if given is not None and given != value and not replay:
             mismatches.append(f"op {len(concrete)}: {what}: script has {given}, model gives {value}")
 
-    for op in ops:
+    for previous, op in zip([None] + list(ops), ops):
         if isinstance(op, fmt.Beat):
             engine.beat(op.tdata, op.tkeep, op.tlast, op.tuser)
             concrete.append(op)
@@ -542,6 +604,7 @@ def evaluate(ops, dropped=()):
             compare("drain flits", op.flits, flits)
             concrete.append(fmt.Drain(results, flits))
         elif isinstance(op, fmt.Wait):
+            engine.wait(op.cycles, isinstance(previous, fmt.Drain))
             concrete.append(op)
         elif isinstance(op, fmt.DropsAllowed):
             candidate_index, flit_index = engine.allow_drops()

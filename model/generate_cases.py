@@ -43,9 +43,15 @@ COPY_BYTES = (48, 160)
 QUIET_CYCLES = 64
 # idle cycles after a beat with three or more anchors, outside the workload
 PACE_IDLE = 2
+ECC_ANCHOR = 0x9F
+FLOOD_BANK = 0
+FLOOD_BURST_BEATS = 32
+FLOOD_BEATS = 22_400
+FLOOD_IDLE = 5
+WRAP_FRAMES = 1 << 19
 
 SEEDS = {"smoke": 11, "workload": 12, "hazards": 13, "window": 14, "chunks": 15,
-         "ecc": 16, "periodic": 17, "latency": 18, "ring": 19}
+         "ecc": 16, "periodic": 17, "latency": 18, "ring": 19, "wrap": 20}
 
 RED = [model.reduce(top << 32) for top in range(256)]
 OUT = model.TERMS[WINDOW_BYTES]
@@ -244,6 +250,7 @@ class Case:
         self.placed = []
         self.expectations = []
         self.quiet_ranges = []
+        self.estimate = True
         self.pace = True
         self.balance = False
         self.bank_counts = [0] * model.BANKS
@@ -294,6 +301,9 @@ class Case:
     def quiesce(self, cycles=QUIET_CYCLES):
         self.ops.append(fmt.Drain())
         self.ops.append(fmt.Wait(cycles))
+
+    def settle(self):
+        self.quiesce(model.SETTLE_CYCLES)
 
     def read(self, node, register):
         self.ops.append(fmt.RingCheck(node, register))
@@ -443,9 +453,10 @@ class Case:
     # evaluation
 
     def build(self):
+        ops = fmt.expand_repeats(self.ops)
         settled = True
         previous = None
-        for op in self.ops:
+        for op in ops:
             if isinstance(op, fmt.Beat):
                 settled = False
             elif isinstance(op, fmt.Wait):
@@ -453,7 +464,8 @@ class Case:
             elif isinstance(op, fmt.RingWrite) and not settled:
                 raise GenerationError(f"{self.name}: ring write with beats in the engine")
             previous = op
-        evaluation = model.evaluate(self.ops)
+        evaluation = model.evaluate(ops)
+        self.script = compress_repeats(self.ops, evaluation.ops)
         by_address = {candidate.address: candidate for candidate in evaluation.candidates}
         for address, hit, matched, note in self.expectations:
             candidate = by_address.get(address)
@@ -470,6 +482,26 @@ class Case:
             if any(low <= candidate.address < high for candidate in evaluation.candidates):
                 raise GenerationError(f"{self.name}: anchors between 0x{low:x} and 0x{high:x}")
         return evaluation
+
+
+def compress_repeats(written, concrete):
+    # the evaluated script with each repeated beat folded back into its repeat
+    script = []
+    position = 0
+    count = None
+    for op in written:
+        if isinstance(op, fmt.Repeat):
+            count = op.count
+            script.append(op)
+            continue
+        if count is not None:
+            script.append(concrete[position])
+            position += count
+            count = None
+            continue
+        script.append(concrete[position])
+        position += 1
+    return script
 
 
 # timing estimate for the cases that must not drop anything
@@ -940,12 +972,29 @@ def case_chunks():
     return case
 
 
-def case_ecc():
-    case = Case("ecc")
-    bank = 2
-    node = node_of_bank(bank)
+def flood_pattern(case, bank):
+    # one beat whose steady fingerprints give a single anchor, to the given bank, and
+    # no mask boundary, so that a long run of it closes chunks at the limit only
+    for _ in range(100_000):
+        pattern = [case.rng.randrange(256) for _ in range(BEAT_BYTES)]
+        stream = pattern * 3
+        prints = [model.fingerprint(stream[:end + 1]) for end in range(len(stream))]
+        steady = prints[2 * BEAT_BYTES:]
+        anchors = [value for value in steady if case.config.is_anchor(value)]
+        if len(anchors) != 1 or anchors[0] & 7 != bank:
+            continue
+        if any(map(case.config.is_boundary, steady)):
+            continue
+        lead_in = [value for value in prints[:2 * BEAT_BYTES] if case.config.is_anchor(value)]
+        return pattern, anchors[0], lead_in
+    raise GenerationError("no flood pattern found")
 
-    def single(address=None, bucket=None):
+
+def case_ecc():
+    # every anchor has fingerprint bit 31 set, the top bit of the tag
+    case = Case("ecc", anchor=ECC_ANCHOR)
+
+    def single(bank, address=None, bucket=None):
         frame = case.frame()
         if address is None:
             frame.free(3 * BEAT_BYTES)
@@ -957,65 +1006,184 @@ def case_ecc():
         first = case.emit(frame, tuser=0x41)
         return first + probe, frame.prints[probe]
 
-    def arm(bits, way):
+    def arm(node, bits, way):
         case.quiesce()
         case.ops.append(fmt.RingWrite(node, model.REG_ERR_INJECT, 1 << 31 | way << 8 | bits))
         case.read(node, model.REG_ERR_INJECT)
 
-    def counters():
-        case.quiesce()
+    def counters(node):
+        case.settle()
         for register in BANK_REGISTERS[1:]:
             case.read(node, register)
 
-    # four entries of one bucket fill ways 0 to 3
-    first_entry, value = single()
+    # bank 0: four tags fill ways 0 to 3 of one bucket, and nothing is corrected
+    node = node_of_bank(0)
+    bucket = case.rng.randrange(1, model.BUCKETS - 1)
+    entries = [single(0, bucket=bucket)[0] for _ in range(model.WAYS)]
+    counters(node)
+
+    # One inverted check bit in each way. The scrubber corrects it in the idle
+    # bank, and a probe of the way must still hit with its address.
+    for way, bits in ((1, 0x02), (3, 0x40), (0, 0x01), (2, 0x10)):
+        other = entries[(way + 1) % model.WAYS]
+        arm(node, bits, way)
+        hit, _ = single(0, other)
+        case.expect(hit, True, other)
+        counters(node)
+        hit, _ = single(0, entries[way])
+        case.expect(hit, True, entries[way], f"way {way} after its correction")
+
+    # two inverted bits in way 2, written back invalid by the scrubber, then refilled
+    arm(node, 0x0C, 2)
+    hit, _ = single(0, entries[0])
+    case.expect(hit, True, entries[0])
+    counters(node)
+    renewed, _ = single(0, entries[2])
+    case.expect(renewed, False, note="way lost to an uncorrectable read")
+    hit, _ = single(0, entries[2])
+    case.expect(hit, True, renewed, "way refilled after an uncorrectable read")
+    counters(node)
+
+    # bank 2, where each probe follows its injection closely, so a request may be
+    # the first read
+    bank = 2
+    node = node_of_bank(bank)
+    first_entry, value = single(bank)
     bucket = (value >> 3) & 0xFF
-    entries = [first_entry] + [single(bucket=bucket)[0] for _ in range(3)]
-    counters()
+    entries = [first_entry] + [single(bank, bucket=bucket)[0] for _ in range(3)]
+    counters(node)
 
     # one inverted check bit in way 2, then a probe of way 2
-    arm(0x01, 2)
-    hit, _ = single(entries[0])
+    arm(node, 0x01, 2)
+    hit, _ = single(bank, entries[0])
     case.expect(hit, True, entries[0])
-    counters()
-    hit, _ = single(entries[2])
+    hit, _ = single(bank, entries[2])
     case.expect(hit, True, entries[2], "corrected way")
-    counters()
+    counters(node)
 
     # two inverted bits in way 0, a hit on way 1 writes it back invalid
-    arm(0x03, 0)
-    hit, _ = single(entries[3])
+    arm(node, 0x03, 0)
+    hit, _ = single(bank, entries[3])
     case.expect(hit, True, entries[3])
-    hit, _ = single(entries[1])
+    hit, _ = single(bank, entries[1])
     case.expect(hit, True, entries[1])
-    renewed, _ = single(entries[0])
+    renewed, _ = single(bank, entries[0])
     case.expect(renewed, False, note="uncorrectable way")
-    hit, _ = single(entries[0])
+    hit, _ = single(bank, entries[0])
     case.expect(hit, True, renewed, "way refilled after an uncorrectable read")
-    counters()
+    counters(node)
 
     # two inverted bits in way 1, replaced by the next new tag
-    arm(0x41, 1)
-    hit, _ = single(entries[2])
+    arm(node, 0x41, 1)
+    hit, _ = single(bank, entries[2])
     case.expect(hit, True, entries[2])
-    newcomer, _ = single(bucket=bucket)
+    newcomer, _ = single(bank, bucket=bucket)
     case.expect(newcomer, False)
-    missing, _ = single(entries[1])
+    missing, _ = single(bank, entries[1])
     case.expect(missing, False, note="entry lost to an uncorrectable way")
-    hit, _ = single(newcomer)
+    hit, _ = single(bank, newcomer)
     case.expect(hit, True, newcomer)
-    counters()
+    counters(node)
 
     # one bit in another bucket of the bank leaves this bucket alone
-    arm(0x10, 3)
-    other, _ = single(bucket=(bucket + 1) % model.BUCKETS)
+    arm(node, 0x10, 3)
+    other, _ = single(bank, bucket=(bucket + 1) % model.BUCKETS)
     case.expect(other, False)
-    hit, _ = single(entries[2])
+    hit, _ = single(bank, entries[2])
     case.expect(hit, True, entries[2])
-    hit, _ = single(other)
+    hit, _ = single(bank, other)
     case.expect(hit, True, other, "corrected way in the other bucket")
-    counters()
+    counters(node)
+
+    # An error in the last bucket of every bank, then two in the first. No request
+    # reads them again, so only a scrubber that visits every bucket counts them.
+    for edge, bits, way in ((model.BUCKETS - 1, 0x04, 1), (0, 0x30, 3)):
+        case.quiesce()
+        for node in range(1, model.BANKS + 1):
+            case.ops.append(fmt.RingWrite(node, model.REG_ERR_INJECT, 1 << 31 | way << 8 | bits))
+        frame = case.frame()
+        frame.free(model.BANKS * 24 + BEAT_BYTES)
+        for bank in range(model.BANKS):
+            frame.want(12 + 24 * bank, anchor=True, bank=bank, bucket=edge)
+        case.emit(frame, tuser=0x42)
+        case.settle()
+        for node in range(1, model.BANKS + 1):
+            case.read(node, model.REG_CORRECTED)
+            case.read(node, model.REG_UNCORRECTABLE)
+
+    # An error in one bucket of bank 0, then beats that each carry one anchor to
+    # another bucket of the bank and keep its queue full for longer than the scrub
+    # bound. Only forced scrubs can reach the error, and the count is read while
+    # the load lasts.
+    pattern, value, lead_in = flood_pattern(case, FLOOD_BANK)
+    avoided = {(FLOOD_BANK, (value >> 3) & 0xFF), (FLOOD_BANK, 0), (FLOOD_BANK, model.BUCKETS - 1)}
+    avoided |= {(other & 7, (other >> 3) & 0xFF) for other in lead_in}
+    target = case.rng.choice([bucket for bucket in range(model.BUCKETS)
+                              if (FLOOD_BANK, bucket) not in avoided])
+    node = node_of_bank(FLOOD_BANK)
+    arm(node, 0x08, 1)
+    single(FLOOD_BANK, bucket=target)
+    case.ops.append(fmt.DropsAllowed())
+    tdata = int.from_bytes(bytes(pattern), "little")
+    case.ops += [fmt.Beat(tdata, 0xFFFF, False, 0x43, 0), fmt.Beat(tdata, 0xFFFF, False, 0x43, 0),
+                 fmt.Repeat(FLOOD_BURST_BEATS), fmt.Beat(tdata, 0xFFFF, False, 0x43, 0),
+                 fmt.Repeat(FLOOD_BEATS), fmt.Beat(tdata, 0xFFFF, False, 0x43, FLOOD_IDLE),
+                 fmt.Wait(model.SCRUB_BOUND_CYCLES + 1024)]
+    case.read(node, model.REG_CORRECTED)
+    case.read(node, model.REG_UNCORRECTABLE)
+    case.ops.append(fmt.Beat(tdata, 0xFFFF, True, 0x43, 0))
+    case.address += (FLOOD_BURST_BEATS + FLOOD_BEATS + 3) * BEAT_BYTES
+    case.quiesce()
     case.read_counters()
+    case.check_sums()
+    return case
+
+
+def case_wrap():
+    # One-beat frames past the wrap of the 19-bit chunk number. An anchor five
+    # chunks before the wrap is probed after it, and one in chunk 0, left untouched
+    # since, is probed where its chunk number is back in the window.
+    case = Case("wrap")
+    case.estimate = False
+
+    def one_beat(frame):
+        return case.emit(frame, tuser=0x81)
+
+    def filler(count):
+        case.ops += [fmt.Repeat(count), fmt.Beat(0, 0x0000, True, 0x80, 0)]
+        case.address += count
+
+    frame = case.frame()
+    frame.free(BEAT_BYTES)
+    frame.want(9, anchor=True)
+    frame.solve()
+    early_data = frame.data
+    early = one_beat(frame) + 9
+    filler(WRAP_FRAMES - 4)
+    case.quiesce(1024)
+
+    frame = case.frame()
+    frame.free(BEAT_BYTES)
+    frame.want(9, anchor=True)
+    frame.solve()
+    late_data = frame.data
+    late = one_beat(frame) + 9
+    filler(5)
+    case.quiesce(1024)
+
+    frame = case.frame()
+    frame.copy(late_data, settle=False)
+    probe = one_beat(frame) + 9
+    case.expect(probe, True, late, "five chunks later, across the wrap")
+    frame = case.frame()
+    frame.copy(early_data, settle=False)
+    probe = one_beat(frame) + 9
+    case.expect(probe, False, note="untouched for 2^19 chunks")
+    case.quiesce()
+    case.read(0, model.REG_CHUNKS)
+    case.read(0, model.REG_ISSUED)
+    for node in range(1, model.BANKS + 1):
+        case.read(node, model.REG_LOOKUPS)
     return case
 
 
@@ -1165,7 +1333,7 @@ def case_ring():
 
 
 CASES = [case_smoke, case_workload, case_hazards, case_window, case_chunks, case_ecc,
-         case_periodic, case_latency, case_ring]
+         case_periodic, case_latency, case_ring, case_wrap]
 
 
 def generate(folder, verbose=True):
@@ -1174,10 +1342,10 @@ def generate(folder, verbose=True):
         evaluation = case.build()
         mark = next((op.candidate_index for op in evaluation.ops
                      if isinstance(op, fmt.DropsAllowed)), None)
-        load = estimate_load(evaluation.ops, evaluation, mark)
-        if load["bank queue"] > 7 or load["flit backlog"] > 12:
+        load = estimate_load(evaluation.ops, evaluation, mark) if case.estimate else {}
+        if load.get("bank queue", 0) > 7 or load.get("flit backlog", 0) > 12:
             raise GenerationError(f"{case.name}: the exact part may drop: {load}")
-        fmt.write_case(folder / case.name, evaluation.ops, evaluation.results,
+        fmt.write_case(folder / case.name, case.script, evaluation.results,
                        evaluation.flits, evaluation.candidates)
         if verbose:
             beats = sum(1 for op in evaluation.ops if isinstance(op, fmt.Beat))
@@ -1187,8 +1355,8 @@ def generate(folder, verbose=True):
                   f"{evaluation.engine.drop_queue} over four a beat, "
                   f"{evaluation.engine.chunks_closed} chunks, "
                   f"drops allowed from {'-' if mark is None else mark}, "
-                  f"peak bank queue {load['bank queue']}, issue backlog "
-                  f"{load['issue backlog']}, flit backlog {load['flit backlog']}")
+                  f"peak bank queue {load.get('bank queue', '-')}, issue backlog "
+                  f"{load.get('issue backlog', '-')}, flit backlog {load.get('flit backlog', '-')}")
 
 
 def compare_trees(expected, actual):

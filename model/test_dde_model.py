@@ -54,6 +54,17 @@ def beat(data, tlast=False, tkeep=None, tuser=0):
     return int.from_bytes(bytes(data + [0] * (16 - len(data))), "little"), tkeep, tlast, tuser
 
 
+def one_anchor_frame(seed):
+    # a 16-byte frame with a single anchor under the reset ANCHOR
+    rng = random.Random(seed)
+    while True:
+        data = [rng.randrange(256) for _ in range(16)]
+        prints = [model.fingerprint(data[:end + 1]) for end in range(16)]
+        anchors = [value for value in prints if model.is_anchor(model.ANCHOR_RESET, value)]
+        if len(anchors) == 1:
+            return fmt.Beat(*beat(data, tlast=True), 0), anchors[0]
+
+
 class PackageTest(unittest.TestCase):
     def test_constants_match_package(self):
         constants = package_constants()
@@ -210,11 +221,91 @@ class BankTest(unittest.TestCase):
         self.bank.err_inject = model.ERR_INJECT_ARMED | 0 << 8 | 0x40
         self.assertEqual(self.bank.serve(1, 0, 1, 0), 1)
         self.assertEqual(self.bank.serve(1, 0, 1, 0), 1)
-        self.assertEqual(self.bank.single_errors, 1)
+        self.assertEqual(self.bank.error_bounds(1), (1, 2))
+        self.assertEqual(self.bank.error_bounds(2), (0, 0))
+
+    def test_request_under_a_scrub_counts_twice(self):
+        self.bank.serve(1, 0, 0, 1)
+        self.bank.serve(2, 0, 0, 2)
+        self.close(0)
+        self.bank.err_inject = model.ERR_INJECT_ARMED | 1 << 8 | 0x21
+        self.bank.serve(1, 0, 1, 0)
+        self.assertEqual(self.bank.error_bounds(2), (0, 1))
+        self.bank.serve(1, 0, 1, 0)
+        self.assertEqual(self.bank.error_bounds(2), (1, 2))
+        self.bank.scrub()
+        self.assertEqual(self.bank.error_bounds(2), (1, 2))
+        self.assertIsNone(self.bank.serve(2, 0, 1, 0))
+
+    def test_untouched_entry_misses_across_the_wrap(self):
+        modulus = model.CHUNK_MODULUS
+        self.close(0)
+        self.assertIsNone(self.bank.serve(1, 0, 1, 5))
+        for chunk in range(1, modulus - 2):
+            self.close(chunk)
+        self.assertIsNone(self.bank.serve(2, 1, modulus - 2, 7))
+        for chunk in range(modulus - 2, modulus + 2):
+            self.close(chunk % modulus)
+        self.assertEqual(self.bank.newest, 1)
+        self.assertEqual(self.bank.serve(2, 1, 2, 0), 1000 * (modulus - 2) + 7)
+        # chunk 1 is back in the window, but its entry expired 2^19 - 512 chunks ago
+        self.assertIsNone(self.bank.serve(1, 0, 2, 0))
+        self.assertEqual(self.bank.buckets[0][0].chunk, 2)
 
     def test_no_hit_before_the_first_descriptor(self):
         self.bank.serve(1, 0, 0, 1)
         self.assertIsNone(self.bank.serve(1, 0, 0, 2))
+
+
+class ErrorCountTest(unittest.TestCase):
+    def setUp(self):
+        self.probe, value = one_anchor_frame(21)
+        self.node = model.node_of_bank(value & 7)
+        # one inverted check bit in way 0, which the probe fills and then hits
+        self.inject = fmt.RingWrite(self.node, model.REG_ERR_INJECT, model.ERR_INJECT_ARMED | 0x08)
+        self.corrected = fmt.RingCheck(self.node, model.REG_CORRECTED)
+
+    def reads(self, evaluation):
+        return [op for op in evaluation.ops if isinstance(op, (fmt.RingRead, fmt.RingRange))]
+
+    def hits(self, evaluation):
+        return [slot >> 46 & 1 for slot in evaluation.results]
+
+    def test_scrubber_counts_an_unread_error_once_settled(self):
+        evaluation = model.evaluate([
+            self.inject, self.probe, fmt.Drain(), fmt.Wait(64), self.corrected,
+            fmt.Wait(model.SETTLE_CYCLES), self.corrected,
+            fmt.Drain(), fmt.Wait(model.SETTLE_CYCLES), self.corrected,
+            fmt.RingCheck(self.node, model.REG_UNCORRECTABLE), self.probe])
+        self.assertEqual(self.reads(evaluation), [
+            fmt.RingRange(self.node, model.REG_CORRECTED, 0, 1),
+            fmt.RingRange(self.node, model.REG_CORRECTED, 0, 1),
+            fmt.RingRead(self.node, model.REG_CORRECTED, 1),
+            fmt.RingRead(self.node, model.REG_UNCORRECTABLE, 0)])
+        self.assertEqual(self.hits(evaluation), [0, 1])
+
+    def test_scrub_bound_under_load(self):
+        evaluation = model.evaluate([
+            self.inject, self.probe, fmt.Wait(model.SCRUB_BOUND_CYCLES - 1), self.corrected,
+            fmt.Wait(model.SCRUB_BOUND_CYCLES), self.corrected, self.probe, self.corrected])
+        self.assertEqual(self.reads(evaluation), [
+            fmt.RingRange(self.node, model.REG_CORRECTED, 0, 1),
+            fmt.RingRead(self.node, model.REG_CORRECTED, 1),
+            fmt.RingRead(self.node, model.REG_CORRECTED, 1)])
+
+    def test_request_read_before_the_scrub(self):
+        evaluation = model.evaluate([
+            self.inject, self.probe, self.probe, fmt.Drain(), fmt.Wait(model.SETTLE_CYCLES),
+            self.corrected, self.probe])
+        self.assertEqual(self.reads(evaluation), [
+            fmt.RingRange(self.node, model.REG_CORRECTED, 1, 2)])
+        self.assertEqual(self.hits(evaluation), [0, 1, 1])
+
+    def test_error_after_the_drops_mark(self):
+        with self.assertRaises(model.ModelError):
+            model.evaluate([self.inject, self.probe, fmt.DropsAllowed(), self.probe])
+        with self.assertRaises(model.ModelError):
+            model.evaluate([fmt.DropsAllowed(), self.inject, self.probe])
 
 
 class SlotTest(unittest.TestCase):
@@ -255,6 +346,12 @@ class FormatTest(unittest.TestCase):
 class CasesTest(unittest.TestCase):
     def test_committed_cases_match_the_generator(self):
         self.assertEqual(generate_cases.main(["--check"]), 0)
+
+    def test_model_checks_every_case(self):
+        for folder in sorted(path for path in generate_cases.CASES_DIR.iterdir() if path.is_dir()):
+            with self.subTest(case=folder.name):
+                problems, _ = model.check_case(folder)
+                self.assertEqual(problems, [])
 
 
 if __name__ == "__main__":

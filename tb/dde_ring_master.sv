@@ -290,8 +290,9 @@ module dde_ring_master (
     lock = 1'b0;
   endtask
 
-  // a frame that names no node, for the ring delay
-  task automatic probe(input logic [7:0] hops, output logic [1:0] status, output longint unsigned delay);
+  // a read of register 0, sent once, for the ring delay and for refusals
+  task automatic probe(input logic [7:0] hops, output logic [1:0] status, output longint unsigned delay,
+                       output logic [31:0] data);
     frame_t answer;
     outcome_t outcome;
 
@@ -301,6 +302,7 @@ module dde_ring_master (
     lock = 1'b1;
     transfer({32'h5a5a_a5a5, 8'h00, hops, 8'h00}, answer, outcome, delay);
     status = outcome == RETURNED ? answer[5:4] : 2'd3;
+    data = answer[55:24];
     lock = 1'b0;
   endtask
 

@@ -22,6 +22,7 @@ module dde_tb;
   localparam logic [7:0] OP_RING_RANGE = 8'h06;
   localparam logic [7:0] OP_RING_ADD = 8'h07;
   localparam logic [7:0] OP_CHECK_SUM = 8'h08;
+  localparam logic [7:0] OP_REPEAT = 8'h09;
 
   localparam logic [7:0] REG_IDENT = 8'h00;
   localparam logic [7:0] REG_CHUNK_MASK = 8'h01;
@@ -33,6 +34,7 @@ module dde_tb;
   localparam logic [7:0] REG_DIX_DROP = 8'h14;
   localparam logic [7:0] REG_TOP_HITS = 8'h15;
   localparam logic [31:0] BANK_IDENT = 32'h4444_4201;
+  localparam logic [1:0] STATUS_REFUSED = 2'd2;
 
   // clocks
   real period_ns = 0.941;
@@ -243,6 +245,9 @@ module dde_tb;
     // shift the entries down so that index 0 is the first entry
     for (int i = 0; i < script_count; i++) begin
       script_mem[i] = script_mem[i + 1];
+      if (script_mem[i][175:168] == OP_REPEAT) begin
+        script_beats += int'(script_mem[i][31:0]) - 1;
+      end
       if (script_mem[i][175:168] == OP_BEAT) begin
         script_beats++;
       end
@@ -859,6 +864,29 @@ module dde_tb;
     end while (!(snap_tvalid && snap_tready) && !abort_script);
   endtask
 
+  // a repeated beat goes out in the background while ring and wait entries run
+  bit repeat_busy = 1'b0;
+  int repeat_count = 0;
+  logic [167:0] repeat_payload = '0;
+
+  task automatic send_repeat();
+    for (int k = 0; k < repeat_count && !abort_script; k++) begin
+      if (beat_limit > 0 && script_beats_sent >= beat_limit) begin
+        break;
+      end
+      send_beat(repeat_payload);
+      script_beats_sent++;
+    end
+    s_axis_tvalid = 1'b0;
+    repeat_busy = 1'b0;
+  endtask
+
+  task automatic wait_repeat();
+    while (repeat_busy) begin
+      @(negedge clk);
+    end
+  endtask
+
   task automatic run_script();
     script_beats_sent = 0;
     for (int i = 0; i < script_count && !abort_script; i++) begin
@@ -870,11 +898,12 @@ module dde_tb;
       op = script_mem[i][175:168];
       payload = script_mem[i][167:0];
       position = int'(payload[47:40]);
-      if (op != OP_BEAT) begin
+      if (op != OP_BEAT && !repeat_busy) begin
         s_axis_tvalid = 1'b0;
       end
       case (op)
         OP_BEAT: begin
+          wait_repeat();
           if (beat_limit > 0 && script_beats_sent >= beat_limit) begin
             continue;
           end
@@ -892,6 +921,7 @@ module dde_tb;
           end
         end
         OP_DRAIN: begin
+          wait_repeat();
           drain_results = int'(payload[31:0]);
           drain_flits = int'(payload[63:32]);
           if (beat_limit > 0 && script_beats_sent >= beat_limit) begin
@@ -930,6 +960,20 @@ module dde_tb;
           end
           sum_value = 0;
         end
+        OP_REPEAT: begin
+          wait_repeat();
+          if (i + 1 >= script_count || script_mem[i + 1][175:168] != OP_BEAT) begin
+            fail($sformatf("script entry %0d repeats no beat", i));
+            continue;
+          end
+          i++;
+          repeat_count = int'(payload[31:0]);
+          repeat_payload = script_mem[i][167:0];
+          repeat_busy = 1'b1;
+          fork
+            send_repeat();
+          join_none
+        end
         default: begin
           fail($sformatf("script entry %0d has unknown op 0x%02h", i, op));
         end
@@ -939,6 +983,7 @@ module dde_tb;
       end
       last_progress = core_edge;
     end
+    wait_repeat();
     if (!abort_script) begin
       s_axis_tvalid = 1'b0;
     end
@@ -1083,6 +1128,8 @@ module dde_tb;
   // waiting for s_axis_tready, the second followed by the whole case.
   task automatic run_core_reset();
     logic [31:0] value;
+    logic [1:0] status;
+    longint unsigned delay;
     int refused_before;
 
     fork
@@ -1103,6 +1150,17 @@ module dde_tb;
     repeat (16) @(negedge clk);
     clear_scoreboard();
     abort_script = 1'b0;
+
+    // one frame to every node, refused with its data unchanged
+    for (int position = 0; position <= 8; position++) begin
+      u_ring.probe(8'(position), status, delay, value);
+      @(negedge clk);
+      last_progress = core_edge;
+      if (status != STATUS_REFUSED || value != 32'h5a5a_a5a5) begin
+        fail($sformatf("position %0d answered status %0d data 0x%08h during the core reset, not refused",
+                       position, status, value));
+      end
+    end
     refused_before = u_ring.refused_total;
     fork
       run_script();
@@ -1169,6 +1227,8 @@ module dde_tb;
       fail($sformatf("ERR_INJECT at position 2 reads 0x%0h after the core reset", value));
     end
 
+    reset_edge_writes();
+
     // the case again after a second short reset, every flit expected
     u_dix.buffers = 16;
     u_dix.hold_min = 1;
@@ -1181,6 +1241,47 @@ module dde_tb;
     clear_scoreboard();
     run_script();
     check_counters();
+  endtask
+
+  // A write to each node whose frame reaches it as the core leaves reset. A
+  // passing frame loses two ring cycles at each node, and the node that takes
+  // it holds it about ten more, so these releases fall after the node has
+  // refused the frame and before the next node decides. A refusal that left the
+  // frame pending would let the next node take it. Register 0x01 is CHUNK_MASK
+  // at the top and ERR_INJECT in a bank, and the next node's copy must keep its
+  // reset value.
+  task automatic reset_edge_writes();
+    logic [31:0] value;
+    logic [31:0] data;
+    int release_after;
+
+    for (int position = 0; position <= 8; position++) begin
+      for (int step = 0; step < 3; step++) begin
+        release_after = 9 + 2 * position + 3 * step;
+        data = 32'h0000_0100 | 32'(release_after);
+        rst_n = 1'b0;
+        fork
+          ring_access(1'b1, position, REG_ERR_INJECT, data, value);
+          begin
+            repeat (release_after) @(negedge ring_clk);
+            @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join
+        ring_access(1'b0, position, REG_ERR_INJECT, 32'h0, value);
+        if (value != data) begin
+          fail($sformatf("position %0d register 0x01 reads 0x%08h after a write of 0x%08h as the core left reset",
+                         position, value, data));
+        end
+        if (position < 8) begin
+          ring_access(1'b0, position + 1, REG_ERR_INJECT, 32'h0, value);
+          if (value != 32'h0) begin
+            fail($sformatf("position %0d register 0x01 reads 0x%08h after a write to position %0d", position + 1,
+                           value, position));
+          end
+        end
+      end
+    end
   endtask
 
   // ring reset in mid-traffic, cutting a frame in flight
@@ -1225,7 +1326,7 @@ module dde_tb;
     run_script();
     check_counters();
 
-    u_ring.probe(8'd9, status, delay);
+    u_ring.probe(8'd9, status, delay, value);
     @(negedge clk);
     if (status != 2'd0 || delay != 18) begin
       fail($sformatf("frame to no node came back with status %0d after %0d ring cycles, not pending after 18",
