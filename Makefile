@@ -1,6 +1,6 @@
 SHELL := bash
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 .PHONY: all FORCE
 .SECONDARY:

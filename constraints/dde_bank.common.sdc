@@ -59,11 +59,30 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {ring_rst_n ring_in_*}]
 set_output_delay {*}$ring_clock -max 6000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
-# scan
-set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# scan: the scan step gives the ring node's flops the last chain, which shifts on
+# ring_clk; the other chains shift on clk
+set ring_chains {14}
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend ring_scan_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max $scan_budget $ring_scan_in
+set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+set_output_delay {*}$ring_clock -max $scan_budget $ring_scan_out
+set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
 # clock domain crossings
 # core to ring, through the ring node's synchronizers or its held access data

@@ -67,11 +67,31 @@ set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_clock -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
-# scan
-set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# scan: the scan step gives the top's ring-clock flops its last own chain (37), and
+# each bank's chain 14 holds that bank's ring node, on top ports 38 + 15 * bank + 14;
+# those chains shift on ring_clk, the others on clk
+set ring_chains {37 52 67 82 97 112 127 142 157}
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 158} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend ring_scan_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max $scan_budget $ring_scan_in
+set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+set_output_delay {*}$ring_clock -max $scan_budget $ring_scan_out
+set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
 # resets
 set_input_delay -clock clk 0 [get_ports rst_n]

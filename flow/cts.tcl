@@ -123,6 +123,30 @@ if {$step eq "tree"} {
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -balance_levels -repair_clock_nets
+
+  # The builder gives each trunk net a tree of its own, two buffers deep, which put 85 ps
+  # on every hop of the trunk (run R1). Those buffers go, and each trunk buffer drives its
+  # tap and the next hop straight.
+  if {$level eq "dde_top"} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^clkbuf_\d+_.*clknet_trunk_} [$inst getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts "clock trunk: $removed buffers of the builder removed"
+  }
   write_db $stage_dir/5_cts_tree.odb
   exit
 }
@@ -142,6 +166,30 @@ proc clock_arrival {pin} {
   }
   $paths finish
   return [expr {$latest eq "" ? "" : $latest * 1e12}]
+}
+
+# the trunk tap above a register, through the clock buffers and gates
+proc clock_tap {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hop 0} {$hop < 40 && $net ne "NULL"} {incr hop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[regexp {^clkbuf_tap_(.+)$} [$source getName] -> tap]} {
+      return $tap
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} {
+      set input [$source findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 proc mean_register_arrival {} {
@@ -276,36 +324,61 @@ if {$level eq "dde_top"} {
   set insertion [expr {([lindex $arcs 0] + [lindex $arcs 1]) / 2.0}]
   puts [format "bank insertion delay %.1f ps" $insertion]
 
-  set late 0.0
+  # The taps start at their own points of the trunk and carry trees of different depth,
+  # so each tap is delayed until the mean of its registers meets the latest tap's. The
+  # pairs' banks take the same target less their insertion delay, and if the trunk reaches
+  # a pair too late for that, every tap is delayed further.
+  set tap_sums {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tap [clock_tap $inst]
+    if {$tap ne ""} {
+      dict lappend tap_sums $tap [clock_arrival $pin]
+    }
+  }
+  set tap_mean {}
+  dict for {tap arrivals} $tap_sums {
+    dict set tap_mean $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock tap %s: %d registers, mean arrival %.1f ps" $tap [llength $arrivals] [dict get $tap_mean $tap]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $tap_mean]]
   foreach pair $pairs {
     set trunk [get_pins clkbuf_trunk_pair$pair/Y]
-    set late [expr {max($late, [clock_arrival $trunk] + $branch_offset + $insertion - $register_mean)}]
+    set target [expr {max($target, [clock_arrival $trunk] + $branch_offset + $insertion)}]
   }
-  if {$late > 0} {
-    set delay_master HB4xp67_ASAP7_75t_L
-    set step 0.0
-    dict for {tap y} $tap_y {
-      set count 0
-      set root [$block findInst clkbuf_tap_$tap]
-      set input [[$root findITerm A] getNet]
-      while {$count == 0 || $count * $step < $late} {
-        set input [add_buffer $delay_master clkbuf_delay_${tap}_$count $input clknet_delay_${tap}_$count \
-          [expr {$spine_x + 1.0 + $count}] [expr {$y + 2.0}]]
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect $input
-        incr count
-        if {$step == 0.0} {
-          estimate_parasitics -placement
-          set step [expr {[clock_arrival [get_pins clkbuf_delay_${tap}_0/Y]] \
-            - [clock_arrival [get_pins clkbuf_delay_${tap}_0/A]]}]
-        }
-      }
-      puts [format "clock tap %s delayed by %d cells of %.1f ps" $tap $count $step]
+  puts [format "clock target for every tap %.1f ps" $target]
+
+  set delay_master BUFx4_ASAP7_75t_L
+  set step 0.0
+  dict for {tap y} $tap_y {
+    if {![dict exists $tap_mean $tap]} {
+      continue
     }
-    estimate_parasitics -placement
-    set register_mean [mean_register_arrival]
-    puts [format "register mean arrival %.1f ps after the delay" $register_mean]
+    set wanted [expr {$target - [dict get $tap_mean $tap]}]
+    set count 0
+    set root [$block findInst clkbuf_tap_$tap]
+    set input [[$root findITerm A] getNet]
+    # every tap takes at least one cell, so that the first one measures the step
+    while {$count == 0 || $count < 1 + round($wanted / $step)} {
+      set input [add_buffer $delay_master clkbuf_delay_${tap}_$count $input clknet_delay_${tap}_$count \
+        [expr {$spine_x + 1.0 + $count}] [expr {$y + 2.0}]]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $input
+      incr count
+      if {$step == 0.0} {
+        estimate_parasitics -placement
+        set step [expr {[clock_arrival [get_pins clkbuf_delay_${tap}_0/Y]] \
+          - [clock_arrival [get_pins clkbuf_delay_${tap}_0/A]]}]
+      }
+    }
+    puts [format "clock tap %s delayed by %d cells of %.1f ps, %.1f ps wanted" $tap $count $step $wanted]
   }
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival]
+  puts [format "register mean arrival %.1f ps after the taps' delays" $register_mean]
 
   foreach pair $pairs {
     set pins {}

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $stage_dir/5_2_route.odb
+read_db $stage_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -72,12 +72,15 @@ set inner_x [expr {$margin + $ram_width + $channel}]
 place_macro -macro_name [$outer getName] -location "$margin $bottom" -orientation MY
 place_macro -macro_name [$inner getName] -location "$inner_x $bottom" -orientation R0
 
-# descriptor pair back to back with the inner bucket, pins toward the spine
+# descriptor pair back to back with the inner bucket, pins toward the spine; the two
+# stand eight rows apart, since abutting models left an M4 spacing marker between
+# their edge shapes at detailed route (run R1)
 set descriptor_x [expr {$inner_x + $ram_width}]
+set descriptor_gap [expr {8 * $row}]
 set y $bottom
 foreach inst $descriptors {
   place_macro -macro_name [$inst getName] -location "$descriptor_x $y" -orientation MY
-  set y [expr {$y + $descriptor_height}]
+  set y [expr {$y + $descriptor_height + $descriptor_gap}]
 }
 foreach inst [concat $buckets $descriptors] {
   $inst setPlacementStatus FIRM

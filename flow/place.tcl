@@ -34,10 +34,78 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-global_placement -density $density -timing_driven
-
+# Synthesis is flat, so a fence names registers and clock gates alone. Gates whose loads
+# all lie in the fence join it, since otherwise the logic between the registers stays where
+# the unfenced global placement left it: the link's control logic sat 220 um south of its
+# registers at the clock tree stage (run R1).
+proc fence_cone {members} {
+  set inside {}
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set frontier $members
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {![$driver isOutputSignal] || [dict exists $inside [$source getName]] || [$master isBlock]
+              || [$source isFixed] || [regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]} {
+            continue
+          }
+          set enclosed 1
+          foreach output [$source getITerms] {
+            set load_net [$output getNet]
+            if {![$output isOutputSignal] || $load_net eq "NULL"} {
+              continue
+            }
+            if {[llength [$load_net getBTerms]]} {
+              set enclosed 0
+            }
+            foreach load [$load_net getITerms] {
+              if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+                set enclosed 0
+              }
+            }
+          }
+          if {$enclosed} {
+            dict set inside [$source getName] 1
+            lappend members $source
+            lappend next $source
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $members
+}
 dict for {name fence} $fences {
   lassign $fence x0 y0 x1 y1 members
+  set cone [fence_cone $members]
+  puts "fence $name: [llength $members] named cells and [expr {[llength $cone] - [llength $members]}] gates of their logic"
+  dict set fences $name [list $x0 $y0 $x1 $y1 [lmap inst $cone {$inst getName}]]
+}
+
+global_placement -density $density -timing_driven
+
+# Timing-driven global placement can remove and replace gates, so members are found
+# again by name.
+dict for {name fence} $fences {
+  lassign $fence x0 y0 x1 y1 names
+  set members {}
+  foreach member $names {
+    set inst [$block findInst $member]
+    if {$inst ne "NULL" && ![$inst isFixed]} {
+      lappend members $inst
+    }
+  }
   set xs [lmap inst $members {lindex [$inst getLocation] 0}]
   set ys [lmap inst $members {lindex [$inst getLocation] 1}]
   set left [tcl::mathfunc::min {*}$xs]

@@ -33,9 +33,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
+# The extracted wires read up to 8 ps worse for hold at FF than this estimate (run R2).
 repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement

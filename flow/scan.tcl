@@ -154,25 +154,38 @@ proc connect_port {block name net} {
   $bterm connect $net
 }
 
+# Removes a net that no port and no cell reads any more, with the ties, buffers and
+# inverters that drove only it, back to the first cell that still has a load. Synthesis
+# leaves a buffer between the RTL's tie and each scan_out port.
 proc remove_dead_ties {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
   }
-  set loads 0
-  set ties {}
+  set drivers {}
   foreach iterm [$net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return
     }
   }
-  if {$loads == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
     }
-    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_ties $input
+    }
   }
+  odb::dbNet_destroy $net
 }
 
 proc scan_stitch {chain_file} {
@@ -282,7 +295,12 @@ proc scan_stitch {chain_file} {
       lappend free $port
     }
   }
-  foreach chain [lsort -real -index 0 $chains] port $free {
+  # ring_clk chains take the last own ports, so that the constraints can name them
+  set core_chains [lsort -real -index 0 [lsearch -all -inline -index 1 -not -exact $chains ring_clk]]
+  set ring_chains [lsort -real -index 0 [lsearch -all -inline -index 1 -exact $chains ring_clk]]
+  set unused [expr {[llength $free] - [llength $chains]}]
+  set ordered [concat $core_chains [lrepeat $unused {}] $ring_chains]
+  foreach chain $ordered port $free {
     if {$chain eq {}} {
       # the last own ports go unused when a domain needs fewer chains
       set net [port_net $block "scan_in\[$port\]"]

@@ -55,3 +55,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# ring node crossings, in the specification's register ring section
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_reg", "u_ring_node.acknowledge_reg"]
+reason = "the ring node's access handshake: the request crosses to clk and the acknowledge back to ring_clk, each through dde_sync2"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring_node.u_core_reset_sync.capture_reg"]
+reason = "the core reset level reaches the ring side only through dde_sync2, as core_active, so that frames are refused during core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_address[*]_reg", "u_ring_node.frame_flags[*]_reg", "u_ring_node.frame_data[*]_reg"]
+reason = "the frame's address, write flag and data are held from before the request rises until the acknowledge returns, and the core reads them only under access_valid, which follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.performed_reg", "u_ring_node.read_held[*]_reg"]
+reason = "the outcome and read data are held from before the acknowledge rises until the next request, and the ring side loads them only on the synchronised acknowledge"

@@ -1,4 +1,5 @@
-include = "signoff/dde_top.limits.toml"
+# the supply feed points are written by flow/util/bump_sources.py
+include = ["signoff/dde_top.limits.toml", "signoff/dde_top.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -66,3 +67,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# the top ring node's crossings, in the specification's register ring section
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ring_node.request_reg", "u_top_ring_node.acknowledge_reg"]
+reason = "the ring node's access handshake: the request crosses to clk and the acknowledge back to ring_clk, each through dde_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring_node.frame_address[*]_reg", "u_top_ring_node.frame_flags[*]_reg", "u_top_ring_node.frame_data[*]_reg"]
+reason = "the frame's address, write flag and data are held from before the request rises until the acknowledge returns, and the core reads them only under access_valid, which follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring_node.performed_reg", "u_top_ring_node.read_held[*]_reg"]
+reason = "the outcome and read data are held from before the acknowledge rises until the next request, and the ring side loads them only on the synchronised acknowledge"

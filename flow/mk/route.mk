@@ -11,21 +11,13 @@ $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
 
 # the bank's views for the top, written from the routed bank
-BANK_ROUTED_VIEWS := $(addprefix $(BUILD)/dde_bank/views/,dde_bank.lef dde_bank_slow.lib dde_bank_fast.lib dde_bank_typical.lib)
 views: $(BANK_ROUTED_VIEWS)
 
 ROUTE_INPUTS = $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).common.sdc flow/common.tcl
 TOP_BANK_INPUTS = $(if $(filter dde_top,$(1)),$(BANK_ROUTED_VIEWS))
 
-# From the clock tree on, the top reads the routed bank's views where the shared setup
-# reads the bank's abstract, since the placed bank's abstract has no clock tree behind
-# its clock pin (276 fF on clk) and no insertion delay.
-BANK_ROUTED_DIR := $(BUILD)/dde_bank/routed
 $(BANK_ROUTED_DIR)/abstract:
 	mkdir -p $(BANK_ROUTED_DIR) && ln -sfn ../views $@
-
-BANK_ROUTED_ENV = $(if $(filter dde_top,$(1)),BANK_DIR=$(BANK_ROUTED_DIR))
-BANK_ROUTED_LINK = $(if $(filter dde_top,$(1)),$(BANK_ROUTED_DIR)/abstract)
 
 # route_stage level,stage,script,other inputs
 define route_stage
@@ -45,14 +37,16 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.inputs | $(call BANK_ROUTED_LINK,$(
 	$$(call openroad,$(1),CTS_STEP=repair $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts)
 endef
 
-# clock tree, global and detailed route, post-route repair, fill and the final database
-# with its netlist, DEF and SPEF
+# clock tree, global and detailed route, the ECO on the extracted wires, fill and the final
+# database with its netlist, DEF and SPEF
 $(foreach level,$(LEVELS),$(eval $(call cts_stage,$(level),\
   $(BUILD)/$(level)/4_place.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),5_2_route,flow/route.tcl,\
   $(BUILD)/$(level)/5_cts.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),6_final,flow/finish.tcl,\
+$(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),5_3_eco,flow/eco.tcl,\
   $(BUILD)/$(level)/5_2_route.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),6_final,flow/finish.tcl,\
+  $(BUILD)/$(level)/5_3_eco.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 
 # one session a corner
 $(BUILD)/dde_bank/views.inputs: $(BUILD)/dde_bank/6_final.odb flow/views.tcl $(call ROUTE_INPUTS,dde_bank) FORCE

@@ -1,0 +1,125 @@
+source flow/common.tcl
+
+read_db $stage_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+dont_use_cells
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
+set top_layer [dict get {dde_bank M6 dde_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# extracted parasitics, as the final stage reads them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/5_3_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/5_3_eco_before.spef
+}
+
+proc slack_summary {} {
+  set lines {}
+  foreach scene $::corners {
+    lappend lines [format "scene %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $scene \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  return $lines
+}
+
+proc worst {side} {
+  set values {}
+  foreach scene $::corners {
+    lappend values [sta::worst_slack_scene $scene $side]
+  }
+  return [expr {[tcl::mathfunc::min {*}$values] * 1e12}]
+}
+
+set before [slack_summary]
+set fh [open $reports/5_3_eco.rpt w]
+puts $fh "level $level, $::env(THREADS) threads"
+puts $fh "before"
+puts $fh [join $before \n]
+
+# Nothing to mend: the routed database goes on as it is.
+if {[worst max] >= 0.0 && [worst min] >= 0.0} {
+  puts $fh "no setup or hold miss on the extracted wires, no change"
+  close $fh
+  write_db $stage_dir/5_3_eco.odb
+  exit
+}
+
+# The resizer reports every change to the global router, even a swap of masters, so the
+# router's incremental mode is open from here on.
+global_route -start_incremental
+
+# Setup first by threshold-voltage swaps alone: the R, L and SL cells share their layout
+# apart from the implant, so the wires stand and the stage ends here if that suffices.
+if {[worst max] < 0.0} {
+  set start {}
+  foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+  }
+  repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -match_cell_footprint
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]
+        || [dict get $start $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation]]} {
+      incr moved
+    }
+  }
+  puts $fh "threshold-voltage swaps for setup, $moved cells changed in footprint or place"
+  if {$moved == 0 && [worst max] >= 0.0 && [worst min] >= 0.0} {
+    global_route -end_incremental
+    puts $fh "after, no new wires"
+    puts $fh [join [slack_summary] \n]
+    close $fh
+    write_db $stage_dir/5_3_eco.odb
+    exit
+  }
+}
+
+# otherwise a repair with buffers, hold first with the delay cells freed
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+if {[worst min] < 0.0} {
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 2
+  set_dont_use $delay_cells
+}
+if {[worst max] < 0.0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+detailed_placement
+check_placement -verbose -report_file_name $reports/5_3_eco_check.rpt
+global_route -end_incremental
+
+# A route of only the changed nets, in a new session, routed every net again over the
+# old wires and left 589,000 markers (run R2). So every wire goes, and the block is
+# routed again from new guides.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+pin_access
+global_route -congestion_report_file $reports/5_3_eco_congestion.rpt
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $stage_dir/5_3_eco.odb
+
+# the result on new extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/5_3_eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/5_3_eco_after.spef
+}
+set drc [open $reports/5_3_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $drc]]
+close $drc
+puts $fh "after, routed again, router violations $markers"
+puts $fh [join [slack_summary] \n]
+close $fh
