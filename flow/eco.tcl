@@ -1,19 +1,23 @@
 source flow/common.tcl
 
+# Extraction drops the router's patches from the database, so the wires are extracted in
+# a session of their own (ECO_STEP=extract), and the repair session reads that SPEF.
+# Written from the session that had extracted, the bank's GDS lost the patches: 8,991
+# V1 enclosure markers and two wires missing from the GDS (run R2).
 read_db $stage_dir/5_2_route.odb
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/5_3_eco_before.spef
+  exit
+}
 set ::clock_tree_built 1
 read_constraints
 dont_use_cells
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 set_false_path -setup -from [get_ports {scan_en scan_in*}]
-set top_layer [dict get {dde_bank M6 dde_top M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # extracted parasitics, as the final stage reads them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/5_3_eco_before.spef
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/5_3_eco_before.spef
 }
@@ -51,19 +55,39 @@ if {[worst max] >= 0.0 && [worst min] >= 0.0} {
   exit
 }
 
-# The resizer reports every change to the global router, even a swap of masters, so the
-# router's incremental mode is open from here on.
+# The resizer reports every change to the global router, even a swap of masters, and
+# the router drops the wires of each net that it is told of (two nets of a swapped buffer
+# were left open in run R3). So the router is opened, every signal wire is detached from
+# its net while the resizer works, and the wires are attached again afterwards.
+set top_layer [dict get {dde_bank M6 dde_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
+proc detach_wires {} {
+  set detached {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      $wire detach
+      lappend detached $net $wire
+    }
+  }
+  return $detached
+}
 
 # Setup first by threshold-voltage swaps alone: the R, L and SL cells share their layout
 # apart from the implant, so the wires stand and the stage ends here if that suffices.
 if {[worst max] < 0.0} {
+  set detached [detach_wires]
   set start {}
   foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
   }
   repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -match_cell_footprint
+  foreach {net wire} $detached {
+    $wire attach $net
+  }
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -74,7 +98,6 @@ if {[worst max] < 0.0} {
   }
   puts $fh "threshold-voltage swaps for setup, $moved cells changed in footprint or place"
   if {$moved == 0 && [worst max] >= 0.0 && [worst min] >= 0.0} {
-    global_route -end_incremental
     puts $fh "after, no new wires"
     puts $fh [join [slack_summary] \n]
     close $fh

@@ -43,6 +43,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 
+# Hold repair took the top's setup from -17.9 to -59.1 ps (run T1), and a second setup
+# pass on that database brought it back to -15.3 ps, so setup is repaired again where it
+# misses after hold repair.
+if {[sta::worst_slack_scene slow max] < 0.0} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_setup.rpt
+  estimate_parasitics -global_routing
+}
+
 # The technology LEF has no antenna rules, so this reports nothing to repair.
 check_antennas -report_file $reports/5_grt_antennas.rpt
 

@@ -37,13 +37,23 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.inputs | $(call BANK_ROUTED_LINK,$(
 	$$(call openroad,$(1),CTS_STEP=repair $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts)
 endef
 
+# The ECO extracts in one session and repairs in a second.
+# eco_stage level,other inputs
+define eco_stage
+$(BUILD)/$(1)/5_3_eco.inputs: flow/eco.tcl $(2) FORCE
+	@sh flow/util/inputs_sum.sh $$@ flow/eco.tcl $(2)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.inputs | $(call BANK_ROUTED_LINK,$(1))
+	$$(call openroad,$(1),ECO_STEP=extract $(call BANK_ROUTED_ENV,$(1)),flow/eco.tcl,5_3_eco_extract)
+	$$(call openroad,$(1),ECO_STEP=repair $(call BANK_ROUTED_ENV,$(1)),flow/eco.tcl,5_3_eco)
+endef
+
 # clock tree, global and detailed route, the ECO on the extracted wires, fill and the final
 # database with its netlist, DEF and SPEF
 $(foreach level,$(LEVELS),$(eval $(call cts_stage,$(level),\
   $(BUILD)/$(level)/4_place.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),5_2_route,flow/route.tcl,\
   $(BUILD)/$(level)/5_cts.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),5_3_eco,flow/eco.tcl,\
+$(foreach level,$(LEVELS),$(eval $(call eco_stage,$(level),\
   $(BUILD)/$(level)/5_2_route.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),6_final,flow/finish.tcl,\
   $(BUILD)/$(level)/5_3_eco.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
