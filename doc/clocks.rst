@@ -111,13 +111,13 @@ to a setup margin of 25 ps and a slew margin of 20%.
 Bank clock figures
 ~~~~~~~~~~~~~~~~~~
 
-Measured on the final bank (``build/dde_bank/reports/6_clock.rpt``), from
-extracted parasitics with the SDC's drivers and derates. An arrival is taken
-midway between the early and the late arrival at the corner, and the insertion
-delay is the mean over the registers. The port registers are those reached
-from a port, other than scan and clock ports, through logic alone.
+Measured on the final bank of run R5 (``build/dde_bank/reports/6_clock.rpt``),
+from extracted parasitics with the SDC's drivers and derates. An arrival is
+taken midway between the early and the late arrival at the corner, and the
+insertion delay is the mean over the registers. The port registers are those
+reached from a port, other than scan and clock ports, through logic alone.
 
-.. list-table:: Bank clock arrival, ps
+.. list-table:: Bank clock arrival, ps (run R5)
    :header-rows: 1
 
    * - Clock
@@ -131,44 +131,43 @@ from a port, other than scan and clock ports, through logic alone.
    * - ``clk``
      - SS
      - 4,244
-     - 283.0
-     - 262.8
-     - 304.5
+     - 285.0
+     - 258.3
+     - 306.8
      - 420
-     - -6.8 to +20.6
+     - +0.6 to +20.8
    * - ``clk``
      - FF
      - 4,244
-     - 163.8
-     - 151.0
-     - 178.2
+     - 164.6
+     - 147.6
+     - 179.8
      - 420
-     - -3.8 to +10.7
+     - +1.7 to +14.3
    * - ``ring_clk``
      - SS
      - 82
-     - 89.3
-     - 88.3
-     - 93.6
+     - 87.2
+     - 86.1
+     - 92.5
      - 36
-     - -1.0 to +4.3
+     - -1.0 to +5.2
    * - ``ring_clk``
      - FF
      - 82
-     - 48.3
      - 47.4
-     - 51.7
+     - 46.3
+     - 51.5
      - 36
-     - -0.9 to +3.4
+     - -1.0 to +4.1
 
-Sign-off read the same mean at SS (283 ps), 42 ps of skew, port registers
-within 20.6 ps of the mean (the limit is 30 ps) and 31.5 ps of clock slew at
-TT (the limit is 60 ps).
+Sign-off read the same mean at SS (285 ps), 48.5 ps of skew, port skew of
+25.0 ps (the limit is 30 ps) and 33.1 ps of clock slew (the limit is 60 ps).
 
 The bank's timing views carry the insertion delay as clock tree path arcs on
 ``clk``. They are written without the port's driving cell and so read lower
-than the table. On the rising edge they are 192.9 and 247.7 ps at SS, 147.6
-and 188.9 ps at TT and 121.8 and 156.3 ps at FF (shortest and longest).
+than the table. On the rising edge they are 187.8 and 249.3 ps at SS, 143.3
+and 189.9 ps at TT and 118.1 and 157.5 ps at FF (shortest and longest).
 
 Top level
 ---------
@@ -183,8 +182,17 @@ one and a tap buffer (BUFx12f) beside it. The registers and clock gates of the
 top are divided into bands by their height: the foot band below the first
 pair, and one band for each pair from the bottom of its banks to the bottom of
 the next. Each band hangs on its own tap, and the tree builder builds the
-tree below each tap and balances the taps' trees against each other.
-The tree builder also buffers the trunk segments again, two buffers each.
+tree below each tap.
+
+The tree builder also gives each trunk segment a tree of its own, two
+buffers deep, which put about 85 ps on every hop (run R1). Those buffers are
+removed in the tree's own session, so each trunk buffer drives its tap and
+the next hop straight.
+
+The taps then start at different points of the trunk and carry trees of
+different depth. Each tap is delayed by BUFx4 cells at its root until the mean
+arrival of its registers at SS meets that of the latest tap, so the bands
+differ only by what remains inside each tree.
 
 Banks
 ~~~~~
@@ -197,8 +205,7 @@ registers less the bank's insertion delay. The insertion delay is the mean of
 the two clock tree path arcs on ``clk`` in the bank's slow view.
 
 The trunk reaches the last pair last. If it reaches that pair too late to
-meet the target, every tap's tree is delayed first, by HB4 delay cells at the
-tap's root, until it can.
+meet the target, the common target of the taps is raised until it can.
 
 ``ring_clk``
 ~~~~~~~~~~~~
@@ -209,67 +216,46 @@ over the top ring node's registers and the eight banks' ``ring_clk`` pins.
 Top clock figures
 ~~~~~~~~~~~~~~~~~
 
-The top has been built through global routing so far, against the views of an
-earlier routed bank (its clock tree path arcs were 2 to 4 ps above the final
-bank's). The figures below come from that database with global-route
-parasitics and are *estimates*.
+Run T1 built the top's tree against bank run R2's views, whose clock tree
+path arcs give an insertion delay of 218.5 ps. The figures below come from
+the tree stage's log with placement parasitics and are *estimates*.
 
-The taps took 1,503 registers and gates in the foot band, 1,767 at pair 0,
-179 at pair 1, 10 at pair 2 and 69 at pair 3. With the trunk as the tree
-builder left it, the registers' mean late arrival at SS was 643 ps, and the
-last pair's banks could not be met, so every tap got one HB4 cell (77 ps).
-The mean then rose to 728 ps, and the target for the bank clock pins became
-728 - 223 = 505 ps. The four pair branches reached 509, 479, 508 and 495 ps.
-
-.. list-table:: Top clock arrival after global routing, ps (estimate)
+.. list-table:: Top taps at SS, ps (run T1, estimate)
    :header-rows: 1
 
-   * - Clock
-     - Corner
+   * - Tap
      - Registers
-     - Mean (insertion)
-     - Earliest
-     - Latest
-     - Port registers
-     - Port registers against the mean
-   * - ``clk``
-     - SS
-     - 11,351
-     - 699.3
-     - 660.5
-     - 728.4
-     - 490
-     - -18.8 to +17.8
-   * - ``clk``
-     - FF
-     - 11,351
-     - 421.5
-     - 396.5
-     - 452.7
-     - 490
-     - -15.1 to +15.8
-   * - ``ring_clk``
-     - SS
-     - 84
-     - 488.7
-     - 483.6
-     - 576.7
-     - 33
-     - -5.1 to +88.0
-   * - ``ring_clk``
-     - FF
-     - 84
-     - 290.7
-     - 286.6
-     - 376.5
-     - 33
-     - -4.1 to +85.8
+     - Mean arrival after the tree
+     - BUFx4 cells added
+   * - foot
+     - 1,506
+     - 625.0
+     - 1
+   * - pair 0
+     - 4,438
+     - 585.9
+     - 2
+   * - pair 1
+     - 3,607
+     - 554.4
+     - 3
+   * - pair 2
+     - 272
+     - 511.3
+     - 5
+   * - pair 3
+     - 1,528
+     - 508.0
+     - 5
 
-The insertion delay of ``clk`` is set by the trunk, whose segments the tree
-builder buffers again, and the bank's own insertion behind the last pair. The worst setup path at
-global routing (-79 ps at SS) runs inside the DRAM-index link between
-registers 110 ps apart in arrival, so the balance within the pair 3 tap is the
-first thing to improve. Flat timing across both levels has not been run.
+Each BUFx4 added 28.3 ps, and the register mean came to 640.4 ps. The pair
+branches reached the banks' clock pins at 414.6, 414.0, 431.1 and 416.6 ps
+against a target of 421.9 ps (640.4 less 218.5). The registers arrive 350 to
+545 ps after their tap's input, since the tree builder balances every tap's
+tree to the deepest gated subtree with delay buffers (100 in all). Inside the
+pair 3 tap, two registers of the DRAM-index link arrive 104 ps apart, which is
+the largest part of the worst setup path at global route (-59.1 ps).
+Flat timing of the clock across both levels has not been run with parasitics.
 
 Flow
 ----
@@ -286,6 +272,10 @@ Flow
    * - ``make route-LEVEL``
      - ``flow/route.tcl``
      - ``5_1_grt.odb``, ``5_2_route.odb``
+   * - ``make final-LEVEL``, first stage
+     - ``flow/eco.tcl``
+     - ``5_3_eco.odb``: the routed database repaired on its extracted wires,
+       by threshold-voltage swaps alone where they suffice
    * - ``make final-LEVEL``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``

@@ -84,8 +84,10 @@ Findings on the plan
        descriptor of an unrelated chunk.
      - The scrubber visits every bucket within 2^17 cycles and clears expired
        ways.
-     - Not in CI: a run of 2^19 + 5 one-beat frames is too long for the
-       bench's time budget and has not been run at the top level.
+     - ``+test=wrap`` sends 2^19 + 5 one-beat frames (about 542,000 cycles,
+       13 s in Verilator). An anchor probed across the wrap hits, and an entry
+       left untouched since chunk 0 misses. The run is outside the sign-off
+       bench list because of its length.
    * - R8
      - Serious
      - The top is near 27,000 to 35,000 cells against 18,000 and cannot be

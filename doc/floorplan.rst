@@ -83,7 +83,8 @@ away from the spine:
      - 20 um east of the outer one, so the two pin edges face each other
    * - Descriptor SRAMs (``fakeram_256x64``)
      - MY, pins east
-     - Stacked, back to back with the inner bucket SRAM
+     - Stacked eight rows (2.16 um) apart, back to back with the inner bucket
+       SRAM
 
 The 20 um bucket channel between the two bucket SRAMs holds the 256-bit bucket
 data register, the four SEC-DED decoders, the compare and the write-back logic,
@@ -94,7 +95,10 @@ below the macros, and signals can also cross the SRAMs on M5 and M6.
 
 Halos are 2.0 um on the sides of a macro and 1.08 um above and below it. Rows
 inside a halo are cut. The outer SRAM is flush with the core edge and the back
-to back macros abut, so no short row is left beside a macro. The channel rows
+to back macros abut, so no short row is left beside a macro. The two
+descriptor SRAMs stand 2.16 um apart, because where they abutted the router
+left an M4 spacing marker between their edge shapes (run R1). The gap lies
+inside their halos and gets no row. The channel rows
 are 16 um long and get their own taps. The rows above and below the channel
 mouths carry a soft placement blockage, because every wire between the channel
 and the rest of the bank passes there on M2 to M4.
@@ -243,6 +247,14 @@ spine, and the detailed placer takes hours over them, so the placement stage
 lifts the groups, places every cell, maps the fenced cells into their box in
 their placed order and legalizes them there.
 
+A fence names registers and clock gates, the only cells that keep their
+instance path in the flat netlist. Before global placement, every gate whose
+loads all lie in a fence joins it, repeated until no more join, so the logic
+between a unit's registers is mapped in with them. Without this, the link
+FIFO's counter and credit logic stayed where the unfenced global placement had
+left it, about 220 um south of its registers, and a path from ``credits`` to
+``fifo_count`` carried 360 ps of repeaters (runs P5 and R1).
+
 The foot band is where the floorplan reserves room for the front end and the
 merge unit, but placement does not hold them in it. The global placer keeps
 them at the foot of the spine and in the spine's lower part, near the spine
@@ -250,9 +262,7 @@ pair registers. One run held them in the band by blocking the spine during
 global placement. Their long nets to the spine then crossed the banks, where
 the top has only M7, and repair put 9,253 buffers over the banks. Setup ended
 at -413 ps against -10 ps in run P5, and the global route
-overflowed. The combinational cells of a fenced unit (the link FIFO's counters,
-for example) carry no instance path in the flat netlist, so they are not fenced
-and stayed in the band, 400 um from their registers.
+overflowed.
 
 Pins
 ~~~~
@@ -311,26 +321,37 @@ the extraction rules' 8.4e-3 and 8.9e-3 where it analyses timing or power.
 
 The top has 2% of the supply, 14 mV. The die is taken at 260 mW
 (*estimate*: eight banks at 25 mW and 60 mW for the top's cells), 371 mA at
-0.7 V, or 2.8 uA/um2. The M9 straps are the feed points. An M8 strap
-(0.21 ohm/um) carries 60 uA/um between M9 straps 21.6 um apart and drops
-0.7 mV, and an M7 strap (0.74 ohm/um) carries 30 uA/um between M8 straps and
-drops 1.3 mV. The top's own cells add the M6, M5 and rail drops of about 2 mV,
-so the top drops about 4 mV, 0.6% (*estimate*).
+0.7 V, or 2.8 uA/um2.
+
+The chip feeds the engine through flip-chip bumps of 50 um pitch in both
+axes, VDD and VSS alternating in a checkerboard and centred on the die, which
+gives 6 by 9 bumps, 27 for each rail, and takes 14 mA for each bump. A bump's
+pad is 25 um square. It feeds every M9 strap of its rail that crosses the pad,
+at the pad's centre line, which is one strap for most pads since a rail's
+straps stand 21.6 um apart. These points are sign-off's supply sources for the
+IR drop check, listed in ``signoff/dde_top.power.toml``, which
+``flow/util/bump_sources.py`` writes from the grid. ``make signoff-dde_top``
+writes them again from the routed top and stops if they differ from the
+committed list. A rail's bumps stand 70 um apart on the diagonal, so most of
+the current crosses M8 and M9 between straps, and the drop is the check's
+figure rather than a hand estimate.
 
 Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry power only.
 
 Bank views for the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make abstract`` writes the bank's LEF abstract with ``write_abstract_lef``
-(occupied layers bloated, so the top sees M1 to M6 blocked over a bank) and a
-Liberty model for each corner with ``write_timing_model``, one corner a
-session, since with two corners loaded the fast view takes the slow corner's
-clock-to-output. The SDC is read with ``::writing_timing_model`` set, which
-leaves out ``set_driving_cell``, because the model would count the clock
-port's driver into every arc. ``BANK_ABSTRACT_STAGE`` selects the bank
-database that the views are written from: ``4_place`` until the bank is routed.
-Timing at the top with these views is an *estimate*.
+``make views`` writes the routed bank's LEF abstract with
+``write_abstract_lef`` (occupied layers bloated, so the top sees M1 to M6
+blocked over a bank) and a Liberty model for each of the slow, fast and
+typical corners with ``write_timing_model``, one corner a session, since with
+two corners loaded the fast view takes the slow corner's clock-to-output. The
+SDC is read with ``::writing_timing_model`` set, which leaves out
+``set_driving_cell``, because the model would count the clock port's driver
+into every arc. Every stage of the top reads these views, from the floorplan
+on, since the placed bank's abstract has no clock tree behind its clock pin.
+``make abstract`` still writes views of the placed bank (``BANK_ABSTRACT_STAGE``)
+for trials of the top ahead of the bank's routing.
 
 Scan chains
 -----------
@@ -353,10 +374,16 @@ ports that the RTL declares:
 * A chain never ends on a synchronizer's first stage: the ``capture`` register of
   a ``dde_sync2``, or any flop whose data comes through buffers only from another
   clock's flop or from a port. Such a flop is moved one place up.
+* The ``ring_clk`` chains take the last of a level's own ports: chain 14 of
+  the bank and chain 37 of the top. The constraints time those ports against
+  ``ring_clk`` and the others against ``clk``.
 * A bank's chains stay in the bank. At the top, ``scan_in`` and ``scan_out`` bits
   ``SCAN_TOP_CHAINS + 15 b + k`` connect straight to chain ``k`` of ``u_bank<b>``,
   as the RTL connects them, and the first ``SCAN_TOP_CHAINS`` bits carry the top's
   own flops.
+
+When a port moves from its RTL tie to a chain, the tie and the buffer that
+synthesis put between the tie and the port are removed with the net.
 
 Each chain inverts at every flop, since SI enters the QN stage. The stage writes
 ``build/<level>/scan_chains.txt`` for the scan shift simulation: a line
@@ -439,6 +466,43 @@ abstract and is an *estimate*.
 
 The layout pictures are ``build/dde_bank/reports/4_place.png`` and
 ``build/dde_top/reports/4_place.png``.
+
+Outline for RTL freeze
+----------------------
+
+The floorplan sizes a bank from its synthesized cell area and 0.0729 um2 for
+each flop's scan swap, with a growth allowance for taps, the clock tree,
+repair and hold buffers, at 56% utilization. The allowance was 12%. The routed
+bank of run R5 holds 3,303.0 um2 of cells against 2,648.9 um2 in the scan
+netlist, a growth of 24.7%, and its utilization is 62.3%. Hold buffers for the
+scan-shift paths (2,271) are the largest part of the growth.
+
+The outline for RTL freeze therefore takes 25%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bank
+     - Top
+   * - Planned cell area
+     - (2,333.6 + 315.4) x 1.25 = 3,311.2 um2
+     - foot band 6,774.2 x 1.25 = 8,467.7 um2
+   * - Core
+     - 3,311.2 / 0.56 + 4,213 = 10,125.9 um2, 109.728 x 92.340 um
+     - 
+   * - Die
+     - 111.888 x 94.500 um, 10,573 um2
+     - 301.644 x 452.520 um (1.50), 136,500 um2
+   * - Foot band, spine
+     - 
+     - 50.76 um, 75.708 um
+
+The top's die follows from the bank's width, the foot band at 56% of its
+planned area, and the 1.5:1 aspect ratio, by the loop in
+``flow/floorplan_top.tcl``. The layouts of runs R5 and T1 still use the
+outline with 12% (bank die 105.192 x 94.500 um, top die 298.404 x 447.660
+um). RTL freeze has not been declared, since the top has not yet been routed.
 
 Floorplan check
 ---------------

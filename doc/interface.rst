@@ -289,11 +289,21 @@ descriptor waits, while two older requests are between their bucket read and
 the end of their write-back, or while an older request to the same bucket has
 not yet written it back. A bank therefore serves at most two requests in seven
 cycles when they follow each other, against an average load of one request in
-eight cycles. A forced scrub, at most one in 448 cycles, can also hold a
-request for its bucket. The result is always
-that of issue order. The idle-cycle scrubber corrects entries and clears
-expired ones, which a request would treat alike, so it never changes a
-result.
+eight cycles. A forced scrub, at most one in 448 cycles, holds every request
+and descriptor of the bank from the cycle in which it falls due until its
+write-back. This is 7 cycles, and up to 13 when a request to the same bucket
+is then between its read and its write-back, because the scrub reads only
+after that write-back. The result is always that of issue order.
+
+The scrubber corrects entries and clears expired ones. A request treats an
+expired way like an invalid one, so within the window a scrub changes no
+result. It does change one across the wrap of the chunk number. An entry that
+is never replaced comes back into the window 2^19 chunks after its own chunk,
+and would then hit the descriptor of an unrelated chunk. It stays expired for
+2^19 - 513 chunks, and so for at least as many cycles at one descriptor a
+cycle, while the scrubber visits every bucket within 2^17 cycles. The entry is
+therefore invalid by then, and a request with its tag misses and inserts a new
+entry.
 
 Reorder and match stream
 ------------------------

@@ -145,7 +145,9 @@ a request that reads the bucket cancels the scrub's write-back, after which the
 same bucket is scrubbed again. The timer that forces a scrub ahead of the queue
 is left free, so a forced scrub may take any cycle in which it changes what
 happens. A forced scrub is not cancelled, and a request to its bucket waits for
-it. The reset sweep writes each bucket once and then returns the credits one a
+it. The RTL holds every request of the bank, not only those to the scrubbed
+bucket, for the 7 to 13 cycles of a forced scrub. The model does not hold the
+other requests, and this difference has not been modelled. The reset sweep writes each bucket once and then returns the credits one a
 cycle.
 
 A request's lookup, victim choice, rank update, correction and write-back

@@ -44,7 +44,7 @@ Levels and names
    * - Resets
      - ``rst_n`` (core) and ``ring_rst_n`` (ring), both active low
    * - Sizing parameter
-     - ``QUEUE_DEPTH``, the bank request queue depth, 16 (range 8 to 24)
+     - ``QUEUE_DEPTH``, the bank request queue depth, 24 (range 8 to 24)
 
 The bank is hardened once. Even banks stand west of the spine in orientation
 R0 and odd banks east of it in orientation MY, from one abstract whose pins
@@ -237,12 +237,14 @@ The scrubber reads a bucket in a cycle without a read, corrects it, clears the
 ways that have expired, and writes it back. It is an item of its own in the
 pipeline. It never reads a bucket that has a request in flight, and a request
 that reads a bucket while its scrub is in flight cancels the scrub's
-write-back, after which the scrubber visits that bucket again. Requests never
-wait for a scrub, so a scrub cannot lengthen a conflict-free latency. After
-512 cycles without a scrub read the scrubber takes the next read slot ahead of
-the queue, so every bucket is visited within 2^17 cycles under any load,
-before the 19-bit chunk number could bring an expired entry back into the
-window (2^18 cycles at one chunk a cycle).
+write-back, after which the scrubber visits that bucket again. An idle-slot
+scrub never delays a request. When 448 cycles have passed since the last scrub
+write, the scrub falls due and takes the next read slot ahead of the queue,
+holding every request and descriptor of the bank for 7 to 13 cycles, so every
+bucket is written again within 256 x 512 cycles (2^17) under any load. An
+expired entry stays expired for 2^19 - 513 chunks, at least as many cycles at
+one descriptor a cycle, so it is cleared long before the 19-bit chunk number
+could bring it back into the window.
 
 Results and flits
 -----------------
@@ -363,5 +365,4 @@ each 256x128 and 1.8 mW for each 256x64.
 Utilization is standard-cell area (with taps, clock and repair buffers,
 without fill) over the core area less the macros, and is 56% in the
 partitions, set by die cost with four engines per die. The derivation of the
-outlines from the synthesized area is in *Floorplan of the Celesta-DDE
-engine*.
+outlines from the synthesized area is in *Floorplan*.

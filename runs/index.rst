@@ -109,6 +109,28 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 
      - 20,517
      - ``r1_bank_signoff.rst``
+   * - R2 to R5
+     - bank
+     - sign-off run, PASS
+     - +4.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 62.3%
+     - 21,831
+     - ``r2_bank_final.rst``
+   * - T1
+     - top
+     - global route
+     - -59.1
+     - -1,099
+     - +2.6
+     - 0
+     -
+     - 18.4%
+     - 65,172
+     - ``t1_top_route.rst``
    * - C1
      - both
      - CI steps
@@ -146,3 +168,8 @@ inputs (``make verify-selftest``) and rejected them.
 Layout pictures of the placed levels are in ``img/``. The top's utilization
 counts only its own cells over the core less the eight banks, and is not held
 to the partitions' 56%.
+
+Run V2 is ``make verify`` on the routed bank of run R5 and the top's netlist
+written from run T1's global-route database, described in ``t1_top_route.rst``.
+``signoff.csv`` holds the figures of the bank's sign-off run R5, written by
+``signoff run --record``.

@@ -61,3 +61,13 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   always_latch if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
 endmodule
+
+// the clock tree stage swaps every gate to ICGx4, which has the same function
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always_latch if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule

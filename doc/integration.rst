@@ -1,0 +1,258 @@
+Integration of the Celesta-DDE engine
+=====================================
+
+The engine is taken into a chip as the hard macro ``dde_top``, a die about 1.5
+times as tall as it is wide, in which the partition ``dde_bank`` is placed
+eight times in four pairs mirrored across a central spine. The floorplan stage
+solves the outline from each netlist, and the current derivation gives
+298.40 x 447.66 um for the top and 105.19 x 94.50 um for a bank (*Floorplan*,
+sections Die outline and Outline). The protocols behind the ports are given in
+*Interface of the Celesta-DDE engine*. The engine is not signed off, and RTL
+freeze has not been declared. Slack, power, IR drop and clock insertion change
+from run to run and are recorded in *Runs*.
+
+Deliverables
+------------
+
+``make`` writes its results under ``build/LEVEL/`` (``dde_top`` or
+``dde_bank``) from the committed files. The default target stops at placement.
+``make final`` takes both levels through the clock tree, routing, the repair on
+extracted wires and fill, ``make gds`` writes the layouts and ``make views``
+the bank's views. Every stage of the top reads the routed bank's views, which
+any target of the top therefore builds first.
+
+=============================  =====  ======================================================
+File in ``build/LEVEL/``       Level  Content
+=============================  =====  ======================================================
+``1_synth.v``                  both   Synthesized netlist, the top with ``dde_bank`` as a
+                                      black box
+``6_final.v``                  both   Final netlist with scan, without fillers and taps
+``6_final.def``, ``.odb``      both   Final layout after fill
+``6_final.spef``               both   Parasitics, one extraction read for every corner
+``6_final.sdc``                both   Constraints as the flow read them, not for sign-off
+``6_final.gds``                both   Layout, cells taken from the library GDS
+``scan_chains.txt``            both   Scan chain list, written at placement
+``reports/6_*``                both   Final timing, clock arrival, DRV, placement check and
+                                      a layout picture
+``views/dde_bank.lef``         bank   Abstract for the top
+``views/dde_bank_CORNER.lib``  bank   Timing model, ``CORNER`` slow (SS), fast (FF) or
+                                      typical (TT)
+``abstract/dde_bank*``         bank   Abstract and slow and fast models of the placed bank,
+                                      for trials of the top only (``make abstract``)
+=============================  =====  ======================================================
+
+The sign-off constraints are not built. They are ``constraints/dde_top.func.sdc``
+and ``dde_top.shift.sdc``, and the partition's ``dde_bank.*.sdc``. The top's
+GDS holds the routed bank's layout, with the bank's vias renamed
+``dde_bank_*``. The SRAM cells ``fakeram_256x128`` and ``fakeram_256x64`` are
+written empty in both layouts, since the platform has no layout for them, and
+must be merged by the chip team.
+
+Ports
+-----
+
+Every top-level pin is on M5. Spans are measured from the die's vertical centre
+line, west negative. The ring ports are synchronous to ``ring_clk``, the scan
+ports to the clock of their chain and all other ports to ``clk``.
+
+====================  =============================  ========================  ======================
+Interface             Inputs                         Outputs                   Edge, span (um)
+====================  =============================  ========================  ======================
+Core clock, reset     ``clk``, ``rst_n``                                       South, -3 to 3
+Ingress stream        ``s_axis_tdata[127:0]``,       ``s_axis_tready``         South, -75 to -4
+                      ``s_axis_tkeep[15:0]``,
+                      ``s_axis_tlast``,
+                      ``s_axis_tuser[7:0]``,
+                      ``s_axis_tvalid``
+Match stream          ``match_ready``                ``match_data[95:0]``,     South, 4 to 60
+                                                     ``match_valid``
+DRAM-index link       ``dix_credit``                 ``dix_data[63:0]``,       North, -10 to 10
+                                                     ``dix_valid``,
+                                                     ``dix_ready``
+Register ring         ``ring_clk``, ``ring_rst_n``,  ``ring_out_data[7:0]``,   South, the 20 um next
+                      ``ring_in_data[7:0]``,         ``ring_out_frame``        to the SW corner
+                      ``ring_in_frame``
+Scan enable           ``scan_en``                                              South, -3 to 3
+Scan chains           ``scan_in[157:0]``             ``scan_out[157:0]``       North, in west and
+                                                                               out east of centre
+====================  =============================  ========================  ======================
+
+The DRAM-index partner resets with ``rst_n``, returns its initial credits only
+after it has seen ``dix_ready`` fall and rise again, and never holds more than
+255 credits outstanding.
+
+Clocks and constraints
+----------------------
+
+``clk`` runs the core at 941 ps (1.0625 GHz) and ``ring_clk`` the register ring
+at 10 ns, asynchronous to each other. In shift mode both run at 10 ns. ``clk``
+feeds a trunk up the spine that is tapped beside each pair, and ``ring_clk`` has
+its own tree from the south-west corner (*Clock structure*). The insertion
+delay of the built trees is recorded in *Runs*.
+
+The chip constrains the engine with ``dde_top.func.sdc`` and
+``dde_top.shift.sdc``. Each sets the core period, the value of ``scan_en`` and
+the scan budget, and reads ``dde_top.common.sdc`` from its own folder. The
+common file takes ``at_mean_arrival`` from the SDC helpers of the ``signoff``
+command and reads only where that command is installed. Sign-off sets only
+``::clock_tree_built``, once the tree is built, to propagate the clocks, and
+``scan_en`` is then held by case analysis at 0 in ``func`` and at 1 in
+``shift``. The flow sets ``::scan_en_free`` to give shift paths hold repair,
+and the bank's views set ``::writing_timing_model``, which drops the driving
+cells. ``6_final.sdc`` was written by the flow with ``scan_en`` free and the
+setup paths from the scan inputs cut, in ``func`` only, and must not replace
+the two files.
+
+Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. Cell and net
+delays take a 5% OCV derate, and the SRAMs 10%, because their views have a
+typical corner only. Setup is signed off at SS, 0.63 V, 100 C and hold at FF.
+
+A budget is the part of the cycle spent outside the engine. It is counted from
+the mean clock arrival at the engine's registers and holds as given only when
+the neighbouring registers are clocked at that arrival, which includes the
+engine's insertion delay. The minimum is 0 ps on all ports.
+
+==========================================  ============  =========  ==========  =========
+Ports                                       Clock         func (ps)  shift (ps)  Load (fF)
+==========================================  ============  =========  ==========  =========
+``s_axis_*``, ``match_*``                   ``clk``       380        380         4
+``dix_*``                                   ``clk``       470        470         10
+``ring_in_*``, ``ring_out_*``               ``ring_clk``  4,500      4,500       10
+``scan_en``, scan ports of ``clk`` chains   ``clk``       100        3,000       4
+Scan ports of ``ring_clk`` chains           ``ring_clk``  100        3,000       4
+==========================================  ============  =========  ==========  =========
+
+Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` (pin Y), and the
+ports outside the table (``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``) as
+loaded with 4 fF. The stream budgets assume that the parser and the delta
+encoder abut the engine. A larger load or a weaker driver than assumed moves
+the engine's side of each path, which must then be timed again. The budget
+of ``scan_en`` applies only in runs that leave it free.
+
+The crossings between ``clk`` and ``ring_clk`` are bounded by
+``set_max_delay 941 -ignore_clock_latency`` in each direction and have no hold
+relation. A chip SDC should keep these exceptions, since declaring the two
+clocks as asynchronous clock groups instead would leave the crossings
+unbounded.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and may be driven asynchronously.
+Each enters a two-flop synchronizer (``dde_sync2``), ``u_core_reset_sync`` at
+the foot on ``clk`` and ``u_ring_reset_sync`` at the south-west corner on
+``ring_clk``. The SDC gives each port an input delay of 0, a bound of 941 ps to
+its synchronizer and no hold check. Past the synchronizer the reset is
+synchronous, because ASAP7 scan flops have no asynchronous reset, and each
+clock must run while its reset is low. The core reset reaches the banks and the
+north edge through one register per pair, the foot holds it for at least four
+cycles after a shorter pulse, and the DRAM-index link synchronizes ``rst_n``
+separately. Every ring node synchronizes the core reset into the ring
+domain and refuses accesses while the core is in reset. Either reset can be
+asserted alone, and the cycles at which the ports settle and accept traffic
+again are given in *Interface of the Celesta-DDE engine*, section Resets.
+
+Power
+-----
+
+The engine has one domain, with the nets ``VDD`` and ``VSS`` at 0.7 V nominal.
+
+=====  ==========  ===================================  ======================================
+Layer  Direction   Width, VDD to VSS, pitch (um)        Role
+=====  ==========  ===================================  ======================================
+M1-M2  horizontal  0.018 on every row                   Standard cells, both levels
+M5     vertical    0.12, 0.072, 5.4                     Rails and the SRAMs' M4 supply bars
+M6     horizontal  0.288, 0.096, 10.8                   Supply pins of ``dde_bank``
+M7     vertical    0.544, 0.256, 10.8                   Top only, lands on the banks' M6 pins
+M8     horizontal  1.6, 0.8, 21.6                       Top mesh
+M9     vertical    1.6, 0.8, 21.6                       Supply pins of ``dde_top``
+=====  ==========  ===================================  ======================================
+
+Signals route on M2 to M6 in a bank and M2 to M7 at the top. M8 and M9 carry
+power only, across the whole die. The chip's grid must connect to the top's M9
+straps, which are its only supply pins, either from above through V9 or by
+continuing them at the same places and pitch. The banks are fed only from the
+top's M7 through V6 arrays of 0.34 x 0.08 um cut pitch, and the V8 arrays use
+0.114 um, because the default arrays break the deck's cut spacing.
+
+The platform gives M8 and M9 no resistance. The flow sets them to the
+extraction rules' 8.4e-3 and 8.9e-3, and a chip-level analysis of the grid or
+of timing must do the same. The specification allows a static drop of 3% of
+the supply inside the engine, 1% in a bank and 2% at the top. The drop of the
+chip's grid ahead of the M9 pins is not part of it. The die is estimated
+at 260 mW (*Floorplan*, section Power grid).
+
+Scan
+----
+
+The engine has full scan. Every flop is swapped for the SDFH of the same drive
+and threshold voltage, and every clock gate is an ICG with SE on ``scan_en``.
+The top has 158 chains of at most 350 flops. Bits 0 to 37 carry the top's own
+flops, and bit 38 + 15b + k passes straight through chain k of ``u_bank<b>``.
+A chain stays within one partition and one clock and does not end on the
+first stage of a synchronizer.
+
+The scan step puts the ``ring_clk`` chain of each level on its last own port.
+The top's chain 37 and each bank's chain 14 (top bits 52, 67, 82, 97, 112, 127,
+142 and 157) therefore shift on ``ring_clk`` and all other chains on ``clk``.
+The tester runs both clocks at 10 ns with ``scan_en`` high. An own port that
+no chain needs is wired straight from ``scan_in`` to ``scan_out``.
+
+The chain list ``build/LEVEL/scan_chains.txt`` has a line
+``chain N clock C length L in scan_in[N] out scan_out[N]`` for each chain of own
+flops, followed by its flops from scan-in to scan-out by database name, and a
+line ``chain N partition u_bank<b> ...`` or ``chain N empty ...`` for the
+others. SDFH has only the QN output and SI enters the QN stage, and a chain
+therefore inverts at every flop. Its polarity follows from the length and any
+inverters on its wires, as the scan shift check traces them (*Netlist
+verification*, section Scan shift).
+
+Bank abstract
+-------------
+
+One abstract, ``views/dde_bank.lef``, serves all eight banks, the even ones
+west of the spine in R0 and the odd ones east of it in MY. Every signal pin is
+on M4 on the edge that faces the spine in both orientations, grouped along it
+by data flow (*Floorplan*, section Bank partition, Pins), and the supply pins
+are the M6 straps. The occupied layers are bloated. The top sees M1 to M6
+blocked over a bank and crosses it on M7 alone.
+
+The Liberty models are written from the routed bank and its SPEF, one corner a
+session, because with several corners loaded the fast view gets the slow
+clock-to-output. They read ``dde_bank.func.sdc`` without ``set_driving_cell``,
+which the model would otherwise count into every arc, with propagated clocks,
+and with ``scan_en`` free so that the shift arcs are kept. The clock tree path
+arcs on ``clk`` carry the bank's insertion delay without a port driver, and the
+top places each pair's bank clock buffer from the slow view's arcs. A new bank
+view therefore needs a new top clock tree. The bank's port budgets hold for all
+eight placed contexts (*Port budgets of the bank partition*).
+
+Known limits
+------------
+
+The open items stand in ``signoff/pending``, all of them open.
+
+* The bank passes its whole sign-off run (run R5). Its utilization is 62.3%
+  against the specification's 56%, and the outline for RTL freeze corrects it
+  (*Floorplan*, section Outline for RTL freeze).
+* The top has no routed database, final netlist or GDS that sign-off has
+  judged. Its detailed routing did not start, because setup at global route
+  was -59.1 ps (run T1). Its checks gatesim, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+  parasitics, slack, clocks, electrical, record and levels are open.
+* Flat timing has not run with parasitics. Without them, its shift-mode run
+  fails at the SE pins of the ``ring_clk`` flops, where ``scan_en``, timed
+  against ``clk``, meets the 941 ps bound between the clocks. The constraint
+  of ``scan_en`` toward ``ring_clk`` is open.
+* The latency and scan shift runs have not been made on routed netlists of
+  both levels, and the four-state run only with the top at global route.
+
+These limits follow from the flow itself:
+
+* No abstract or timing model of ``dde_top`` is written, and top timing rests
+  on the bank's views until flat timing runs on routed parasitics.
+* Each SPEF is one extraction, read for every corner.
+* The SRAM views are typical only and their cells are empty in the GDS.
+* Flat timing of shift mode leaves ``scan_en`` free, because OpenSTA passes no
+  clock through an ICG whose SE is held at 1 (*Netlist verification*, section
+  Flat timing).

@@ -10,51 +10,55 @@ credit link. The design is built in ASAP7 for 1.0625 GHz (941 ps) in two
 levels: the top `dde_top` and the partition `dde_bank`, hardened once and
 placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
-![Placed top level](runs/img/dde_top_place.png)
+![The top level, placed (run T1)](runs/img/dde_top_place.png)
 
 ## Status
 
-Figures are from the runs named in each row, made on the netlists of commit `52cfe0d` (run P5 with the placement flow of the commit after it). The
-design is **not signed off**. It is placed at both levels, and the bank is
-carried further as the table says. Open items stand in `signoff/pending`.
+Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
+The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R5). The engine is
+**not signed off**: the top stops before detailed routing, at -59.1 ps setup
+at global route (run T1), so no whole sign-off run of the top has been made.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +23.5 ps, top -10.2 ps (TNS -17.2 ps), both at placement with ideal clocks | P5 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank -10.2 ps, top +11.2 ps before the clock tree (repaired after it) | P5 |
-| Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench, workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL and on the synthesized and placed netlists; not yet on routed netlists | testbench latency run, V1 |
-| Utilization of a partition | 56% | 51.6% at placement, with 12% allowed for tree and repair | P5 |
-| Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | P5 |
-| Bank bucket channel | 20 um | 20.000 um | C1 floorplan check |
-| Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307 | P5 |
-| SLVT share | at most 35% of cells | 0% at both levels | P5 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank M2 to M6, top M2 to M7 in global route; floorplan check 20/20 and 19/19 | P5 |
-| Static IR drop | 1% bank, 2% top | not yet run | |
-| Cells | about 186,000 (21,000 a bank, 18,000 top) | 170,000 synthesized (15,311 a bank, 47,446 top); the planned sizes are corrected in the specification | S1, C1 |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | M2 |
-| Coverage | 90% of lines and branches | 99.8%, 99.4% | testbench coverage run |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top -59.1 ps (TNS -1,099 ps) at global route, stopped there | R5, T1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +2.6 ps at global route | R5, T1 |
+| Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL and on the synthesized and placed netlists; the run on the routed bank stopped at a missing ICGx4 model, since added | V1, V2 |
+| Utilization of a partition | 56% | **62.3%** in the routed bank (51.5% at placement); the outline for freeze is derived from this | R5 |
+| Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | T1 |
+| Bank bucket channel | 20 um | 20.000 um | floorplan check |
+| Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307; the `ring_clk` chains on ports 14 and 37 | R5, T1 |
+| SLVT share | at most 35% of cells | 0% at both levels | V2 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7 in global route | R5, T1 |
+| Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV); top not run | R5 |
+| Power | | bank 23.7 mW, of which 21.6 mW in its SRAMs (an *estimate*: the SRAMs have a typical view only) | R5 |
+| Clock | skew at port registers within the bank's limit | bank insertion 285 ps at SS, skew 48.5 ps, port skew 25.0 ps, slew 33.1 ps | R5 |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,820: 21,831 a routed bank, 65,172 top at global route | R5, T1 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 96.7%, 95% | testbench, R5 |
+| Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 99.5%, 98.9% | testbench, R5 |
 
 What is closed: the specification and interface, the reference model, two
-protocol models, the full RTL, the self-checking testbench (twelve runs, all
-passing, 26 of 30 drawn mutants and 19 of 20 control mutants caught, 99.8% of
-lines covered), constraints for both modes at both levels, synthesis, the
-floorplan, power grid, scan and placement of both levels.
+protocol models, the full RTL, the self-checking testbench (twelve sign-off
+runs and the chunk-number wrap run, all passing), constraints for both modes
+at both levels, synthesis, and the bank from floorplan to GDS, its views for
+the top and its whole sign-off run, which passes. The flow's ECO stage
+repairs the extracted bank by threshold-voltage swaps without new wires.
 
-What is open: the clock trees, routing, GDS and hand-off views of
-both levels (scripts for the bank's clock tree and routing exist and have been
-tried outside the committed flow), every check of a whole `signoff run` at
-either level, flat timing with extracted parasitics (8.93 ps short of hold at
-FF before any hold repair, run V1), the scan shift run (the scan step leaves a
-buffer on every `scan_out` port), the netlist runs on routed netlists, IR drop, and the R7 wrap run.
-Each stands in `signoff/pending`. RTL freeze has not been declared.
+What is open: the top's route (run T2 repeats it with a second setup pass
+after hold repair, which took T1's database from -59.1 to -15.3 ps at an
+estimate), the top's GDS and whole sign-off run, flat timing with extracted
+parasitics, the latency and scan shift runs on routed netlists, the top's IR
+drop, the bank's utilization (62.3% against 56%), and RTL freeze, which waits
+for the top's full pass. Each stands in `signoff/pending` or in the records
+under `runs/`.
 
 ## Layout
 
-| Level | Placed | Record |
+| Level | Picture | Record |
 |---|---|---|
-| `dde_bank` | ![bank](runs/img/dde_bank_place.png) | `runs/` |
-| `dde_top` | ![top](runs/img/dde_top_place.png) | `runs/` |
+| `dde_bank`, routed (R5) | ![bank](runs/img/dde_bank_routed.png) | `runs/r2_bank_final.rst` |
+| `dde_top`, placed (T1) | ![top](runs/img/dde_top_place.png) | `runs/t1_top_route.rst` |
 
 ## Use
 
@@ -68,9 +72,12 @@ every level and is the only sign-off of this project.
 |---|---|
 | `make check` | The test command, run by CI: model checks, the testbench with coverage and mutants, the bank through placement with the floorplan check, and early sign-off of both levels |
 | `make synth-dde_bank`, `make synth-dde_top` | Synthesis |
-| `make place` | Floorplan, power grid, scan and placement of both levels |
+| `make place-dde_bank` | Floorplan, power grid, scan and placement of the bank |
+| `make views`, `make gds-dde_bank` | The bank to GDS, with its LEF abstract and Liberty models for the top |
+| `make gds-dde_top` | The top to GDS, against the bank's views |
+| `make signoff` | Both levels to GDS, `signoff run` on each, and the netlist and floorplan checks on the routed netlists |
+| `make verify` | Netlist latency, scan shift, four-state, flat timing and SLVT scripts |
 | `make model` | The two Murphi protocol models, outside CI |
-| `make verify` | Netlist latency, scan shift, four-state and flat timing scripts |
 | `python3 model/generate_cases.py` | Regenerates the testbench cases |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
@@ -86,4 +93,7 @@ A stage reruns when the content of its inputs changes.
 | `doc/protocol_models.rst` | The Murphi models of the credit protocol and the bank pipeline |
 | `doc/budgets.rst` | Port budgets of the bank partition |
 | `doc/floorplan.rst` | Outlines, macros, pins, power grid and scan chains with their derivation |
+| `doc/clocks.rst` | Clock trees of both levels and their figures |
+| `doc/verification.rst` | The netlist checks and their results |
+| `doc/integration.rst` | Hand-off views, ports, constraints, power and scan for chip integration |
 | `runs/index.rst` | The table of runs and a record of each run that decided something |
