@@ -72,18 +72,31 @@ carries 4 fF.
      - 6000
      - 6000
      - Input register of the next ring node, or the top's ``ring_out`` ports
-   * - ``scan_en``, ``scan_in[14:0]``
+   * - ``scan_en``, ``scan_in[13:0]``
      - in
      - ``clk``
      - 470
      - 5000
-     - Top-level scan ports at the north edge
-   * - ``scan_out[14:0]``
+     - Top-level scan ports (``scan_en`` at the south edge, the chains at the
+       north edge)
+   * - ``scan_in[14]``
+     - in
+     - ``ring_clk``
+     - 470
+     - 5000
+     - Top-level scan port at the north edge
+   * - ``scan_out[13:0]``
      - out
      - ``clk``
      - 470
      - 5000
      - Top-level scan ports at the north edge
+   * - ``scan_out[14]``
+     - out
+     - ``ring_clk``
+     - 470
+     - 5000
+     - Top-level scan port at the north edge
 
 Clock insertion
 ---------------
@@ -99,7 +112,7 @@ Core ports
 
 The period is 941 ps, so 911 ps are left after the setup uncertainty. A spine
 register stands within half the spine width (about 40 um) of the bank's edge,
-and the bank's pins spread along its 98 um spine edge, so the hop is at most
+and the bank's pins spread along its 94.5 um spine edge, so the hop is at most
 about 140 um long. At the platform's wire estimate of 32 ohm and 0.17 fF per um
 that route has about 4.5 kohm and 24 fF, an Elmore delay near 55 ps, and with
 its driver it takes under 100 ps.
@@ -170,4 +183,6 @@ the scan ports carry no data and are constrained only so that no port is left
 untimed. The bank's budget is then the same 470 ps as its core ports and the
 top's is 100 ps, which leaves the top 370 ps for the same route. ``scan_en`` is
 held by case analysis in both modes of sign-off, so its budget applies only in
-flow runs that leave it free.
+flow runs that leave it free. Chain 14 of the bank and chain 37 of the top
+hold the ``ring_clk`` flops, and their ports are timed against ``ring_clk``
+with the same budgets.

@@ -244,8 +244,8 @@ The open items stand in ``signoff/pending``, all of them open.
   fails at the SE pins of the ``ring_clk`` flops, where ``scan_en``, timed
   against ``clk``, meets the 941 ps bound between the clocks. The constraint
   of ``scan_en`` toward ``ring_clk`` is open.
-* The latency and scan shift runs have not been made on routed netlists of
-  both levels, and the four-state run only with the top at global route.
+* The latency, scan shift and four-state runs pass on the routed bank with
+  the top at global route (run V2), and have not been made on a routed top.
 
 These limits follow from the flow itself:
 

@@ -281,6 +281,33 @@ chains, from the database that the floorplan check also read.
      - ``1_synth.v`` of both levels, both levels placed
      - PASS, 0.0% of 168,908 and of 179,780 cells
 
+Run V2 takes the bank's final netlist and database of run R5 and the top's
+netlist and database at global route of run T1 (``VERIFY_OUT=build/verify_t1``).
+
+.. list-table:: Run V2
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Result
+   * - Scan shift
+     - PASS, all 158 chains shift, the longest 307 flops
+   * - Four-state
+     - PASS, outputs known from core edge 8 and ring edge 4, the result 18
+       cycles after the beat
+   * - SLVT share
+     - PASS, 0.0%
+   * - Flat timing, no parasitics
+     - FAIL. func passes (setup +131.2 ps at SS, hold +0.2 ps at FF in every
+       context). shift fails by -2.52 to -2.95 ns at the SE pins of the
+       ``ring_clk`` flops, which ``scan_en`` reaches through the 941 ps bound
+       between ``clk`` and ``ring_clk`` while the script leaves it free
+   * - Latency
+     - First FAIL, in the Verilator build: the cell models had no ICGx4, to
+       which the clock tree stage swaps every gate. With the model added to
+       ``tests/netlist/sequential_cells.v``, PASS: 10 cycles in every bank,
+       the farthest pair (banks 6 and 7) included, and 24 same-cycle pairs
+
 .. list-table:: Flat timing of the synthesized netlists, ideal clocks, worst slack in ps
    :header-rows: 1
 

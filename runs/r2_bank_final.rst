@@ -1,5 +1,5 @@
 R2 to R5: the bank to GDS with its fixes, and the ECO stage
-==========================================================
+===========================================================
 
 Run R2 is ``make views gds-dde_bank`` on commit 24f74fd's netlist with the
 fixes that run R1 called for: the scan step removes the buffer behind each

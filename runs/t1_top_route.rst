@@ -95,9 +95,11 @@ and the bank's final netlist of run R5 (``VERIFY_OUT=build/verify_t1``):
 * SLVT share 0.0%, pass.
 * Four-state: every control output known from core edge 8 and ring edge 4,
   pass.
-* Latency: the Verilator build failed, because the scan-shift cell models of
-  the script had only ICGx1, and the clock tree stage swaps every gate to
-  ICGx4. An ICGx4 model was added.
+* Latency: the Verilator build failed first, because the cell models of the
+  script had only ICGx1, and the clock tree stage swaps every gate to ICGx4.
+  With an ICGx4 model added, the run passed: 10 cycles in every bank, the
+  farthest pair included, and 24 same-cycle pairs.
+* Scan shift: all 158 chains shift, the longest 307 flops, pass.
 * Flat timing without parasitics: func passes (setup +131.2 ps at SS, hold
   +0.2 ps at FF in every context). In shift mode the script leaves ``scan_en``
   free, and its paths to the ``ring_clk`` flops' SE pins fail by -2.5 to

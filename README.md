@@ -24,7 +24,7 @@ at global route (run T1), so no whole sign-off run of the top has been made.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top -59.1 ps (TNS -1,099 ps) at global route, stopped there | R5, T1 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +2.6 ps at global route | R5, T1 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL and on the synthesized and placed netlists; the run on the routed bank stopped at a missing ICGx4 model, since added | V1, V2 |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL, on the synthesized and placed netlists, and on the routed bank with the top at global route; 24 same-cycle pairs | V1, V2 |
 | Utilization of a partition | 56% | **62.3%** in the routed bank (51.5% at placement); the outline for freeze is derived from this | R5 |
 | Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | T1 |
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
@@ -48,7 +48,7 @@ repairs the extracted bank by threshold-voltage swaps without new wires.
 What is open: the top's route (run T2 repeats it with a second setup pass
 after hold repair, which took T1's database from -59.1 to -15.3 ps at an
 estimate), the top's GDS and whole sign-off run, flat timing with extracted
-parasitics, the latency and scan shift runs on routed netlists, the top's IR
+parasitics, the netlist runs on a routed top, the top's IR
 drop, the bank's utilization (62.3% against 56%), and RTL freeze, which waits
 for the top's full pass. Each stands in `signoff/pending` or in the records
 under `runs/`.
