@@ -77,11 +77,20 @@ registers sit under the pair 3 tap, and the one-hot read select drives the
 repair at global route (2,628 endpoints, nearly all scan-shift paths) took
 setup from -17.9 to -59.1 ps.
 
+The clock paths, traced on T1's database with placement parasitics, show
+where the skew comes from. Below the pair 3 tap the tree builder splits the
+sinks into a group for clock gates and one for free registers, and puts six
+BUFx16f delay buffers (about 120 ps) ahead of the free registers' tree, among
+them ``read_select``. ``dix_data`` hangs on the gated ``send_clk`` branch, which
+takes only the gate and two buffers after the split. The builder's balance
+between the two groups is thus off by about 100 ps at this tap.
+
 A second setup pass on T1's global-route database, outside the flow, gave
 -15.3 ps at an estimate (16 cells resized, 6 buffers), so ``flow/route.tcl``
 now repairs setup again when it misses after hold repair. The bank is not
-affected by that (+0.7 ps there). The skew inside the pair 3 tap and the
-select net's repeaters are the next things to fix.
+affected by that (+0.7 ps there). The delay buffers that the builder puts
+ahead of a tap's free registers, and the select net's repeaters, are the next
+things to fix.
 
 Run T2 started the top again from its floorplan, because bank run R5's views
 differ from R2's (by at most 0.16 ps in 20 arcs).
