@@ -131,6 +131,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 18.4%
      - 65,172
      - ``t1_top_route.rst``
+   * - T2
+     - top
+     - detailed route, not finished
+     - -17.9
+     - -102.6
+     - +2.6
+     - 0
+     -
+     - 18.4%
+     - 65,175
+     - ``t1_top_route.rst``
    * - C1
      - both
      - CI steps

@@ -92,8 +92,13 @@ affected by that (+0.7 ps there). The delay buffers that the builder puts
 ahead of a tap's free registers, and the select net's repeaters, are the next
 things to fix.
 
-Run T2 started the top again from its floorplan, because bank run R5's views
-differ from R2's (by at most 0.16 ps in 20 arcs).
+Run T2 started the top again from its floorplan at commit 4fee765, because
+bank run R5's views differ from R2's (by at most 0.16 ps in 20 arcs). Its
+placement came out as T1's (-4.8 ps), and at global route the second setup
+pass after hold repair left -17.9 ps (TNS -102.6 ps, hold +2.6 ps at FF,
+65,175 cells, 2,316 s), within the floor, so detailed routing started. Its
+first pass had 24,481 markers at 80% after 18 minutes, and the route had not
+finished when this record was written.
 
 Netlist checks on T1 (run V2)
 -----------------------------

@@ -14,14 +14,14 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
+Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2), T2 (the top, flow of commit `4fee765`, to global route) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
 The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R5). The engine is
-**not signed off**: the top stops before detailed routing, at -59.1 ps setup
-at global route (run T1), so no whole sign-off run of the top has been made.
+**not signed off**: the top has reached global route (-17.9 ps setup, run T2)
+but not yet a routed database, so no whole sign-off run of the top has been made.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top -59.1 ps (TNS -1,099 ps) at global route, stopped there | R5, T1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top -17.9 ps (TNS -102.6 ps) at global route, not yet routed | R5, T2 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +2.6 ps at global route | R5, T1 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL, on the synthesized and placed netlists, and on the routed bank with the top at global route; 24 same-cycle pairs | V1, V2 |
@@ -45,9 +45,9 @@ at both levels, synthesis, and the bank from floorplan to GDS, its views for
 the top and its whole sign-off run, which passes. The flow's ECO stage
 repairs the extracted bank by threshold-voltage swaps without new wires.
 
-What is open: the top's route (run T2 repeats it with a second setup pass
-after hold repair, which took T1's database from -59.1 to -15.3 ps at an
-estimate), the top's GDS and whole sign-off run, flat timing with extracted
+What is open: the top's detailed route (run T2, with a second setup pass
+after hold repair, passed global route at -17.9 ps and had not finished
+routing when these figures were written), the top's GDS and whole sign-off run, flat timing with extracted
 parasitics, the netlist runs on a routed top, the top's IR
 drop, the bank's utilization (62.3% against 56%), and RTL freeze, which waits
 for the top's full pass. Each stands in `signoff/pending` or in the records
