@@ -97,8 +97,8 @@ bank run R5's views differ from R2's (by at most 0.16 ps in 20 arcs). Its
 placement came out as T1's (-4.8 ps), and at global route the second setup
 pass after hold repair left -17.9 ps (TNS -102.6 ps, hold +2.6 ps at FF,
 65,175 cells, 2,316 s), within the floor, so detailed routing started. Its
-first pass had 24,481 markers at 80% after 18 minutes, and the route had not
-finished when this record was written.
+first pass ended with 36,196 markers after about 45 minutes, and the route
+was in its second pass when this record was written.
 
 Netlist checks on T1 (run V2)
 -----------------------------
