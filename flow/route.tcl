@@ -1,4 +1,30 @@
+# Global route (ROUTE_STEP=grt, writes 5_1_grt.odb) and detailed route (ROUTE_STEP=drt,
+# reads it and writes 5_2_route.odb) run in sessions of their own, so that a stopped
+# detailed route restarts from the global-route database.
 source flow/common.tcl
+set step $::env(ROUTE_STEP)
+set reports $stage_dir/reports
+set top_layer [dict get {dde_bank M6 dde_top M7} $level]
+
+if {$step eq "drt"} {
+  read_db $stage_dir/5_1_grt.odb
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  # detailed route, on the guides that the global-route session stored in the database
+  detailed_route -output_drc $reports/5_2_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/5_2_route_antennas.rpt
+
+  write_db $stage_dir/5_2_route.odb
+
+  set drc [open $reports/5_2_route_drc.rpt]
+  set markers [regexp -all {violation type} [read $drc]]
+  close $drc
+  set fh [open $reports/5_2_route.rpt w]
+  puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
+  puts $fh "router violations $markers"
+  close $fh
+  return
+}
 
 read_db $stage_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -11,9 +37,7 @@ if {[llength $ram_clock_pins]} {
   set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-set reports $stage_dir/reports
 
-set top_layer [dict get {dde_bank M6 dde_top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
@@ -57,7 +81,6 @@ if {[sta::worst_slack_scene slow max] < 0.0} {
 # The technology LEF has no antenna rules, so this reports nothing to repair.
 check_antennas -report_file $reports/5_grt_antennas.rpt
 
-write_db $stage_dir/5_1_grt.odb
 write_guides $reports/5_1_grt.guide
 
 set block [ord::get_db_block]
@@ -92,24 +115,12 @@ report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_1_gr
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_1_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_drv.rpt
 
-# Detailed routing takes most of the run, so it starts only close to timing.
+# Detailed routing takes most of the run, so it starts only close to timing: below the
+# floor the database is kept under another name, and the stage fails.
 set worst [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set floor [expr {-0.03 * [get_property [get_clocks clk] period]}]
 if {$worst < $floor} {
+  write_db $stage_dir/5_1_grt_below_floor.odb
   error [format "setup slack %.1f ps at global route is below %.1f ps, detailed routing not started" $worst $floor]
 }
-
-# detailed route
-detailed_route -output_drc $reports/5_2_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/5_2_route_antennas.rpt
-
-write_db $stage_dir/5_2_route.odb
-
-set drc [open $reports/5_2_route_drc.rpt]
-set markers [regexp -all {violation type} [read $drc]]
-close $drc
-set fh [open $reports/5_2_route.rpt w]
-puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
-puts $fh "router violations $markers"
-close $fh
+write_db $stage_dir/5_1_grt.odb

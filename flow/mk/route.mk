@@ -37,6 +37,20 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.inputs | $(call BANK_ROUTED_LINK,$(
 	$$(call openroad,$(1),CTS_STEP=repair $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts)
 endef
 
+# Global and detailed route run in a session each, so that a stopped detailed route
+# restarts from the global-route database.
+# grt_stage level,other inputs
+define grt_stage
+$(BUILD)/$(1)/5_1_grt.inputs: flow/route.tcl $(2) FORCE
+	@sh flow/util/inputs_sum.sh $$@ flow/route.tcl $(2)
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs | $(call BANK_ROUTED_LINK,$(1))
+	$$(call openroad,$(1),ROUTE_STEP=grt $(call BANK_ROUTED_ENV,$(1)),flow/route.tcl,5_1_grt)
+$(BUILD)/$(1)/5_2_route.inputs: flow/route.tcl $(BUILD)/$(1)/5_1_grt.odb FORCE
+	@sh flow/util/inputs_sum.sh $$@ flow/route.tcl $(BUILD)/$(1)/5_1_grt.odb
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs | $(call BANK_ROUTED_LINK,$(1))
+	$$(call openroad,$(1),ROUTE_STEP=drt $(call BANK_ROUTED_ENV,$(1)),flow/route.tcl,5_2_route)
+endef
+
 # The ECO extracts in one session and repairs in a second.
 # eco_stage level,other inputs
 define eco_stage
@@ -51,7 +65,7 @@ endef
 # database with its netlist, DEF and SPEF
 $(foreach level,$(LEVELS),$(eval $(call cts_stage,$(level),\
   $(BUILD)/$(level)/4_place.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),5_2_route,flow/route.tcl,\
+$(foreach level,$(LEVELS),$(eval $(call grt_stage,$(level),\
   $(BUILD)/$(level)/5_cts.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call eco_stage,$(level),\
   $(BUILD)/$(level)/5_2_route.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
