@@ -104,6 +104,17 @@ set ::scan_en_free [expr {$mode eq "shift"}]
 read_sdc constraints/dde_top.$mode.sdc
 puts "mode $mode, corner $corner, scan_en [expr {$::scan_en_free ? "free" : "held low"}]"
 
+# With scan_en free, its shift budget is counted from clk alone, and its paths to the
+# ring_clk flops then meet the 941 ps bound between the clocks. In shift mode each chain
+# takes scan_en on its own clock, so the ring_clk flops time it against ring_clk.
+if {$::scan_en_free} {
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$ring_clock -max $scan_budget -add_delay $scan_enable
+  set_input_delay {*}$ring_clock -min 0 -add_delay $scan_enable
+  set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+}
+
 check_setup -verbose -unconstrained_endpoints > $report_file.unconstrained
 set fh [open $report_file.unconstrained]
 set unconstrained [llength [lsearch -all -regexp [split [read $fh] \n] {^\s+\S}]]
