@@ -92,3 +92,9 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.inputs
 	  || { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; echo "gds of $(1) failed"; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_stage,$(level))))
+
+# the layout pictures under runs/img, from each level's GDS
+.PHONY: pictures
+pictures: $(BUILD)/dde_bank/6_final.gds $(BUILD)/dde_top/6_final.gds
+	GDS=$(BUILD)/dde_bank/6_final.gds OUT=runs/img/dde_bank_routed.png $(KLAYOUT) -zz -r flow/util/gds_image.py
+	GDS=$(BUILD)/dde_top/6_final.gds OUT=runs/img/dde_top_routed.png $(KLAYOUT) -zz -r flow/util/gds_image.py
