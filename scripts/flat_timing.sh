@@ -1,8 +1,9 @@
 #!/bin/bash
 # usage: scripts/flat_timing.sh --top NETLIST --bank NETLIST (--spef PATTERN | --no-parasitics) --out DIR
 #        scripts/flat_timing.sh --selftest --top NETLIST --bank NETLIST --out DIR
-# PATTERN names one SPEF file with {level} and {corner} in it, for example
-# build/{level}/parasitics/{corner}.spef, with level dde_top or dde_bank and corner slow or fast.
+# PATTERN names one SPEF file with {level} and {corner} or {tag} in it, for example
+# build/signoff/{level}/parasitics/{tag}.spef, with level dde_top or dde_bank, corner slow or
+# fast, and tag SS or FF.
 set -u
 cd "$(dirname "$0")/.."
 source tests/netlist/common.sh

@@ -60,8 +60,8 @@ if {$spef_pattern eq ""} {
   puts "parasitics none: wires are not counted and clocks are ideal"
   define_scene $corner -liberty $libraries
 } else {
-  set top_spef [string map [list "{level}" dde_top "{corner}" $corner] $spef_pattern]
-  set bank_spef [string map [list "{level}" dde_bank "{corner}" $corner] $spef_pattern]
+  set top_spef [string map [list "{level}" dde_top "{corner}" $corner "{tag}" $tag] $spef_pattern]
+  set bank_spef [string map [list "{level}" dde_bank "{corner}" $corner "{tag}" $tag] $spef_pattern]
   foreach file [list $top_spef $bank_spef] {
     if {![file readable $file]} {
       stop "missing parasitics $file"

@@ -1,8 +1,11 @@
 # the whole sign-off: both levels built to GDS, the sign-off command on each level, then
 # the project's own checks on the routed netlists
 SIGNOFF_OUT ?= $(BUILD)/signoff
+# Flat timing reads the netlists and the parasitics that sign-off extracted at each corner.
 ROUTED_VERIFY = VERIFY_TOP_NETLIST=$(BUILD)/dde_top/6_final.v VERIFY_BANK_NETLIST=$(BUILD)/dde_bank/6_final.v \
-  SCAN_STAGE=6_final FLAT_PARASITICS="--spef $(BUILD)/{level}/6_final.spef" VERIFY_OUT=$(BUILD)/verify_routed
+  SCAN_STAGE=6_final FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dde_top/layout/final.v \
+  FLAT_BANK_NETLIST=$(SIGNOFF_OUT)/dde_bank/layout/final.v \
+  FLAT_PARASITICS="--spef $(SIGNOFF_OUT)/{level}/parasitics/{tag}.spef" VERIFY_OUT=$(BUILD)/verify_routed
 
 .PHONY: signoff signoff-dde_bank signoff-dde_top verify-routed check-floorplan-routed
 
