@@ -83,8 +83,15 @@ if {[worst max] < 0.0} {
   foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
   }
+  # At the top a new route takes hours, and the worst paths are long wires already in LVT,
+  # so the swaps may go to SLVT there. The few cells stay far under the 35% share.
+  set slvt_cells [get_lib_cells */*_SL]
+  if {$level eq "dde_top"} {
+    unset_dont_use $slvt_cells
+  }
   repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -match_cell_footprint
+  set_dont_use $slvt_cells
   foreach {net wire} $detached {
     $wire attach $net
   }
