@@ -208,8 +208,10 @@ the kit's NLDM libraries of the corner for all three Vt flavours and the
 fakeram views, then the bank netlist and the top netlist, and links
 ``dde_top`` flat. With ``--spef PATTERN`` it reads the top's SPEF and the
 bank's SPEF once for each of ``u_bank0`` to ``u_bank7`` (``-path``), where
-``{level}`` and ``{corner}`` in the pattern become ``dde_top`` or ``dde_bank``
-and ``slow`` or ``fast``. All files of a corner go into one named parasitic
+``{level}``, ``{corner}`` and ``{tag}`` in the pattern become ``dde_top`` or
+``dde_bank``, ``slow`` or ``fast``, and ``SS`` or ``FF``. ``make signoff`` points
+it at the netlists and the per-corner SPEF files that sign-off writes under
+``build/signoff/LEVEL/``. All files of a corner go into one named parasitic
 set, because an unnamed ``read_spef`` replaces the one before it. Clocks are
 then propagated (``::clock_tree_built``). With ``--no-parasitics`` wires are
 not counted and clocks are ideal, and the script says so in its output.
@@ -219,7 +221,14 @@ their 5% derates and the 10% on the SRAMs. OpenSTA passes no clock edge
 through an ICG whose SE is held at 1, and in shift mode that left 26,887
 endpoints unconstrained, so shift mode leaves ``scan_en`` free
 (``::scan_en_free``). The functional paths are then timed at the shift clock
-as well.
+as well. The SDC counts the shift budget of ``scan_en`` from ``clk`` alone, and
+its paths to the SE pins of the ``ring_clk`` flops then met the 941 ps bound
+between the two clocks and failed by up to 2.95 ns (run V2). In shift mode
+the script therefore adds the same budget against ``ring_clk`` and cuts the
+``clk``-launched paths of ``scan_en`` into ``ring_clk`` flops and the reverse, so
+that each chain takes ``scan_en`` on its own clock. On run V2's netlists shift
+at SS then passed with +354.9 ps, and a ``ring_clk`` flop's SE pin was timed
+against ``ring_clk`` at +6,281 ps.
 
 The slack of every register data pin, SRAM input and output port is read and
 grouped by context: the endpoints inside each ``u_bankN``, the top's own, and

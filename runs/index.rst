@@ -142,6 +142,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 18.4%
      - 65,175
      - ``t1_top_route.rst``
+   * - T3
+     - top
+     - global route
+     - +5.4
+     - 0
+     - +2.2
+     - 0
+     -
+     - 18.3%
+     - 64,759
+     - ``t3_top_strays.rst``
    * - C1
      - both
      - CI steps
