@@ -152,6 +152,85 @@ if {$step eq "tree"} {
 }
 estimate_parasitics -placement
 
+# Timing-driven global placement keeps the buffers it inserts, and the placement step maps
+# only the fence's own cells into the fence, so those buffers stay where the unfenced
+# placement left them. In run T2 the link's write data went 220 um south and back through
+# them, about 400 ps. A repeater tree with a buffer more than 50 um outside the box of its
+# driver and loads is taken out and built again.
+proc repeater_tree {net} {
+  set buffers {}
+  set loads {}
+  if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+      continue
+    }
+    set below [repeater_tree [[$inst findITerm Y] getNet]]
+    if {$below eq ""} {
+      return ""
+    }
+    lassign $below below_buffers below_loads
+    lappend buffers $inst {*}$below_buffers
+    lappend loads {*}$below_loads
+  }
+  return [list $buffers $loads]
+}
+
+# The bank has no fences, so only the top is searched.
+if {$level eq "dde_top"} {
+  set reach [expr {50 * $dbu}]
+  set strays {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set tree [repeater_tree [$output getNet]]
+      if {$tree eq ""} {
+        continue
+      }
+      lassign $tree buffers loads
+      set xs {}
+      set ys {}
+      foreach pin [list $output {*}$loads] {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] x y
+        if {$x < [tcl::mathfunc::min {*}$xs] - $reach || $x > [tcl::mathfunc::max {*}$xs] + $reach
+            || $y < [tcl::mathfunc::min {*}$ys] - $reach || $y > [tcl::mathfunc::max {*}$ys] + $reach} {
+          lappend strays {*}$buffers
+          break
+        }
+      }
+    }
+  }
+  set strays [lsort -unique [lmap buffer $strays {$buffer getName}]]
+  # remove_buffers given no cells takes every buffer of the design, the clock tree's too
+  set cells [get_cells -quiet $strays]
+  if {[llength $cells] != [llength $strays]} {
+    error "stray repeaters: [llength $cells] cells found for [llength $strays] names"
+  }
+  puts "stray repeaters: [llength $strays] buffers taken out"
+  if {[llength $cells]} {
+    remove_buffers {*}$cells
+    repair_design
+  }
+}
+
 # late clock arrival at a pin at the slow corner, in ps
 proc clock_arrival {pin} {
   sta::worst_slack_scene slow max
