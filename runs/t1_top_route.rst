@@ -98,7 +98,36 @@ placement came out as T1's (-4.8 ps), and at global route the second setup
 pass after hold repair left -17.9 ps (TNS -102.6 ps, hold +2.6 ps at FF,
 65,175 cells, 2,316 s), within the floor, so detailed routing started. Its
 first pass ended with 36,196 markers after about 45 minutes, and the route
-was in its second pass when this record was written.
+was in its second pass when the session that started it ended, which ended
+the run.
+
+The route stage was then split into a global-route session and a
+detailed-route session (``ROUTE_STEP``), so that a stopped detailed route
+starts again from ``5_1_grt.odb``. T2's global-route database, written by the
+same commands, was kept as that stage's result, and its detailed route was
+started again at commit bba300a.
+
+=========  ==========  ===========
+Iteration  Markers     Time (min)
+=========  ==========  ===========
+0          36,533      33
+1          11,496      45
+2          10,527      37
+3          1,959       32
+4          769         14
+5          388         8
+6 to 9     257 to 120  5 to 8 each
+10 to 12   88 to 61    8 to 12 each
+=========  ==========  ===========
+
+From iteration 9 on, each pass used only one to two of its eight threads
+(cpu time 12:35 for 10:57 elapsed in iteration 12), and the markers fell by
+about a tenth a pass: 61 remained
+(M3 metal spacing 12, end-of-line keep-out 21 on M2 to M5, shorts 11) after
+almost four hours. The run was still going when this record was written, and
+the stage's four-hour limit was lifted for it by hand (its ``timeout`` process
+was stopped). Run T3 (``t3_top_strays.rst``) found the cause of T2's setup
+miss in stray repeaters rather than in the clock tree.
 
 Netlist checks on T1 (run V2)
 -----------------------------

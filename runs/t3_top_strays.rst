@@ -4,8 +4,10 @@ T3: stray repeaters taken out of the top's fences
 Run T3 is the top's clock tree stage and global route, ``make
 build/dde_top/5_1_grt.odb`` with 8 threads a stage, on T2's placement and the
 views of bank run R5, with the repeater search that ``flow/cts.tcl`` now runs
-at the top. It was made in a build folder of its own while T2 was in detailed
-routing, and did not go on to detailed routing.
+at the top (commit 607f6db). It was made in a build folder of its own while T2
+was in detailed routing. Its detailed route was started once global route had
+ended, with the stage's four-hour limit lifted by hand, and was running when
+this record was written.
 
 Cause
 -----
@@ -93,8 +95,8 @@ tap (+5.4 ps). A trial of the same change at 6 threads gave the same figures.
 Not done
 --------
 
-T3 has no detailed route, extraction or sign-off run, so the top's results in
-the README come from T2, whose placement and tree are T3's less this fix.
+T3 has no finished detailed route, extraction or sign-off run. Its placement
+is T2's, since the change lies in the clock tree stage.
 The buffers are still left outside the fences at placement, where mapping
 them into their fence would be the better fix, and the tap subtrees (200 to
 260 ps below each tap) are deeper than they need to be.

@@ -14,15 +14,18 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2), T2 (the top, flow of commit `4fee765`, to global route) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
+Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2), T2 (the top, flow of commit `4fee765` to global route and of `bba300a` in detailed route), T3 (the top's clock tree and global route, flow of commit `607f6db`) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
 The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R5). The engine is
-**not signed off**: the top has reached global route (-17.9 ps setup, run T2)
-but not yet a routed database, so no whole sign-off run of the top has been made.
+**not signed off**: no routed top exists yet, so no whole sign-off run of the
+top has been made. Run T2 had 61 router markers left after 13 detailed-routing
+passes and almost four hours, and run T3, whose clock tree stage rebuilds the
+stray repeaters of the top's fences, passed global route at +5.4 ps and was in
+detailed routing when these figures were written.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top -17.9 ps (TNS -102.6 ps) at global route, not yet routed | R5, T2 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +2.6 ps at global route | R5, T1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top +5.4 ps (TNS 0) at global route, not yet routed | R5, T3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +2.2 ps at global route | R5, T3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL, on the synthesized and placed netlists, and on the routed bank with the top at global route; 24 same-cycle pairs | V1, V2 |
 | Utilization of a partition | 56% | **62.3%** in the routed bank (51.5% at placement); the outline for freeze is derived from this | R5 |
@@ -30,11 +33,11 @@ but not yet a routed database, so no whole sign-off run of the top has been made
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
 | Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307; the `ring_clk` chains on ports 14 and 37 | R5, T1 |
 | SLVT share | at most 35% of cells | 0% at both levels | V2 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7 in global route | R5, T1 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7, 61 markers left in detailed routing | R5, T2 |
 | Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV); top not run | R5 |
 | Power | | bank 23.7 mW, of which 21.6 mW in its SRAMs (an *estimate*: the SRAMs have a typical view only) | R5 |
 | Clock | skew at port registers within the bank's limit | bank insertion 285 ps at SS, skew 48.5 ps, port skew 25.0 ps, slew 33.1 ps | R5 |
-| Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,820: 21,831 a routed bank, 65,172 top at global route | R5, T1 |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,407: 21,831 a routed bank, 64,759 top at global route | R5, T3 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 96.7%, 95% | testbench, R5 |
 | Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 99.5%, 98.9% | testbench, R5 |
 
@@ -45,13 +48,11 @@ at both levels, synthesis, and the bank from floorplan to GDS, its views for
 the top and its whole sign-off run, which passes. The flow's ECO stage
 repairs the extracted bank by threshold-voltage swaps without new wires.
 
-What is open: the top's detailed route (run T2, with a second setup pass
-after hold repair, passed global route at -17.9 ps and had not finished
-routing when these figures were written), the top's GDS and whole sign-off run, flat timing with extracted
-parasitics, the netlist runs on a routed top, the top's IR
-drop, the bank's utilization (62.3% against 56%), and RTL freeze, which waits
-for the top's full pass. Each stands in `signoff/pending` or in the records
-under `runs/`.
+What is open: the top's detailed route (runs T2 and T3, above), the top's GDS
+and whole sign-off run, flat timing with extracted parasitics, the netlist
+runs on a routed top, the top's IR drop, the bank's utilization (62.3% against
+56%), and RTL freeze, which waits for the top's full pass. Each stands in
+`signoff/pending` or in the records under `runs/`.
 
 ## Layout
 
