@@ -227,7 +227,7 @@ between the two clocks and failed by up to 2.95 ns (run V2). In shift mode
 the script therefore adds the same budget against ``ring_clk`` and cuts the
 ``clk``-launched paths of ``scan_en`` into ``ring_clk`` flops and the reverse, so
 that each chain takes ``scan_en`` on its own clock. On run V2's netlists shift
-at SS then passed with +354.9 ps, and a ``ring_clk`` flop's SE pin was timed
+then passed with +354.9 ps setup at SS and +0.2 ps hold at FF, and a ``ring_clk`` flop's SE pin was timed
 against ``ring_clk`` at +6,281 ps.
 
 The slack of every register data pin, SRAM input and output port is read and
