@@ -1,30 +1,6 @@
-# Global route (ROUTE_STEP=grt, writes 5_1_grt.odb) and detailed route (ROUTE_STEP=drt,
-# reads it and writes 5_2_route.odb) run in sessions of their own, so that a stopped
-# detailed route restarts from the global-route database.
 source flow/common.tcl
-set step $::env(ROUTE_STEP)
 set reports $stage_dir/reports
 set top_layer [dict get {dde_bank M6 dde_top M7} $level]
-
-if {$step eq "drt"} {
-  read_db $stage_dir/5_1_grt.odb
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  # detailed route, on the guides that the global-route session stored in the database
-  detailed_route -output_drc $reports/5_2_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $reports/5_2_route_antennas.rpt
-
-  write_db $stage_dir/5_2_route.odb
-
-  set drc [open $reports/5_2_route_drc.rpt]
-  set markers [regexp -all {violation type} [read $drc]]
-  close $drc
-  set fh [open $reports/5_2_route.rpt w]
-  puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
-  puts $fh "router violations $markers"
-  close $fh
-  return
-}
 
 read_db $stage_dir/5_cts.odb
 set ::clock_tree_built 1

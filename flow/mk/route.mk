@@ -37,18 +37,18 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.inputs | $(call BANK_ROUTED_LINK,$(
 	$$(call openroad,$(1),CTS_STEP=repair $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts)
 endef
 
-# Global and detailed route run in a session each, so that a stopped detailed route
-# restarts from the global-route database.
+# Global and detailed route run in a session each, with a script each, so that a
+# stopped detailed route restarts from the global-route database.
 # grt_stage level,other inputs
 define grt_stage
 $(BUILD)/$(1)/5_1_grt.inputs: flow/route.tcl $(2) FORCE
 	@sh flow/util/inputs_sum.sh $$@ flow/route.tcl $(2)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.inputs | $(call BANK_ROUTED_LINK,$(1))
-	$$(call openroad,$(1),ROUTE_STEP=grt $(call BANK_ROUTED_ENV,$(1)),flow/route.tcl,5_1_grt)
-$(BUILD)/$(1)/5_2_route.inputs: flow/route.tcl $(BUILD)/$(1)/5_1_grt.odb FORCE
-	@sh flow/util/inputs_sum.sh $$@ flow/route.tcl $(BUILD)/$(1)/5_1_grt.odb
+	$$(call openroad,$(1),$(call BANK_ROUTED_ENV,$(1)),flow/route.tcl,5_1_grt)
+$(BUILD)/$(1)/5_2_route.inputs: flow/detail_route.tcl $(BUILD)/$(1)/5_1_grt.odb FORCE
+	@sh flow/util/inputs_sum.sh $$@ flow/detail_route.tcl $(BUILD)/$(1)/5_1_grt.odb
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs | $(call BANK_ROUTED_LINK,$(1))
-	$$(call openroad,$(1),ROUTE_STEP=drt $(call BANK_ROUTED_ENV,$(1)),flow/route.tcl,5_2_route)
+	$$(call openroad,$(1),$(call BANK_ROUTED_ENV,$(1)),flow/detail_route.tcl,5_2_route)
 endef
 
 # The ECO extracts in one session and repairs in a second.
