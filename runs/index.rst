@@ -133,7 +133,7 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``t1_top_route.rst``
    * - T2
      - top
-     - detailed route, not finished
+     - detailed route, stopped at 61 markers
      - -17.9
      - -102.6
      - +2.6
@@ -144,7 +144,7 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``t1_top_route.rst``
    * - T3
      - top
-     - global route
+     - global route, detailed route running
      - +5.4
      - 0
      - +2.2

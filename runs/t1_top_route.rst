@@ -122,12 +122,14 @@ Iteration  Markers     Time (min)
 
 From iteration 9 on, each pass used only one to two of its eight threads
 (cpu time 12:35 for 10:57 elapsed in iteration 12), and the markers fell by
-about a tenth a pass: 61 remained
-(M3 metal spacing 12, end-of-line keep-out 21 on M2 to M5, shorts 11) after
-almost four hours. The run was still going when this record was written, and
-the stage's four-hour limit was lifted for it by hand (its ``timeout`` process
-was stopped). Run T3 (``t3_top_strays.rst``) found the cause of T2's setup
-miss in stray repeaters rather than in the clock tree.
+about a tenth a pass, to 61 after iteration 12 and again after iteration 13
+(M3 metal spacing 12, end-of-line keep-out 21 on M2 to M5, shorts 11). T2 was
+stopped there, after almost four hours, as the 14th pass (the first on
+stubborn tiles) began, because it did not converge and run T3
+(``t3_top_strays.rst``) had found the cause of its setup miss in stray
+repeaters rather than in the clock tree. No routed database of T2 was
+written. Detailed routing now has a script of its own
+(``flow/detail_route.tcl``), and the top's route ends after 15 passes.
 
 Netlist checks on T1 (run V2)
 -----------------------------

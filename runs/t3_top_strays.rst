@@ -5,9 +5,8 @@ Run T3 is the top's clock tree stage and global route, ``make
 build/dde_top/5_1_grt.odb`` with 8 threads a stage, on T2's placement and the
 views of bank run R5, with the repeater search that ``flow/cts.tcl`` now runs
 at the top (commit 607f6db). It was made in a build folder of its own while T2
-was in detailed routing. Its detailed route was started once global route had
-ended, with the stage's four-hour limit lifted by hand, and was running when
-this record was written.
+was in detailed routing. Its detailed route, started again at commit ddfa18e
+with the top's limit of 15 passes, was running when this record was written.
 
 Cause
 -----

@@ -14,13 +14,14 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2), T2 (the top, flow of commit `4fee765` to global route and of `bba300a` in detailed route), T3 (the top's clock tree and global route, flow of commit `607f6db`) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
+Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2), T2 (the top, flow of commit `4fee765` to global route and of `bba300a` in detailed route, stopped), T3 (the top's clock tree and global route, flow of commit `607f6db`) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
 The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R5). The engine is
 **not signed off**: no routed top exists yet, so no whole sign-off run of the
-top has been made. Run T2 had 61 router markers left after 13 detailed-routing
-passes and almost four hours, and run T3, whose clock tree stage rebuilds the
-stray repeaters of the top's fences, passed global route at +5.4 ps and was in
-detailed routing when these figures were written.
+top has been made. Run T2 was stopped in detailed routing with 61 router
+markers after 14 passes and almost four hours, without a routed database. Run
+T3, whose clock tree stage rebuilds the stray repeaters of the top's fences,
+passed global route at +5.4 ps and was in detailed routing (at most 15 passes,
+commit `ddfa18e`) when these figures were written.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +34,7 @@ detailed routing when these figures were written.
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
 | Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307; the `ring_clk` chains on ports 14 and 37 | R5, T1 |
 | SLVT share | at most 35% of cells | 0% at both levels | V2 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7, 61 markers left in detailed routing | R5, T2 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7, 61 markers when its detailed route was stopped | R5, T2 |
 | Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV); top not run | R5 |
 | Power | | bank 23.7 mW, of which 21.6 mW in its SRAMs (an *estimate*: the SRAMs have a typical view only) | R5 |
 | Clock | skew at port registers within the bank's limit | bank insertion 285 ps at SS, skew 48.5 ps, port skew 25.0 ps, slew 33.1 ps | R5 |
