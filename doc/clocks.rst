@@ -269,9 +269,13 @@ Flow
    * - ``make cts-LEVEL``
      - ``flow/cts.tcl``
      - ``5_cts.odb``
-   * - ``make route-LEVEL``
+   * - ``make route-LEVEL``, first stage
      - ``flow/route.tcl``
-     - ``5_1_grt.odb``, ``5_2_route.odb``
+     - ``5_1_grt.odb``: global route with repair, kept under another name and
+       failed below the 3% floor
+   * - ``make route-LEVEL``
+     - ``flow/detail_route.tcl``
+     - ``5_2_route.odb``: detailed route, at most 15 passes at the top
    * - ``make final-LEVEL``, first stage
      - ``flow/eco.tcl``
      - ``5_3_eco.odb``: the routed database repaired on its extracted wires,

@@ -102,7 +102,7 @@ was in its second pass when the session that started it ended, which ended
 the run.
 
 The route stage was then split into a global-route session and a
-detailed-route session (``ROUTE_STEP``), so that a stopped detailed route
+detailed-route session (``ROUTE_STEP``, later two scripts), so that a stopped detailed route
 starts again from ``5_1_grt.odb``. T2's global-route database, written by the
 same commands, was kept as that stage's result, and its detailed route was
 started again at commit bba300a.
