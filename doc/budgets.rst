@@ -186,3 +186,249 @@ held by case analysis in both modes of sign-off, so its budget applies only in
 flow runs that leave it free. Chain 14 of the bank and chain 37 of the top
 hold the ``ring_clk`` flops, and their ports are timed against ``ring_clk``
 with the same budgets.
+
+Check against the placed contexts
+---------------------------------
+
+``scripts/port_budgets.sh`` (``make verify-budgets``) measures the time spent
+outside the bank on every port of the eight instances and compares it with the
+budgets above. The top's netlist and the bank's netlist are linked flat, the
+top's SPEF is read once and the bank's SPEF once for each instance, and the
+top's own ``func`` and ``shift`` constraints are timed with propagated clocks,
+setup at SS and hold at FF. ``scan_en`` is left free in ``shift`` mode, as in
+the flat timing check. The 941 ps bounds between ``clk`` and ``ring_clk`` are
+cut for this check, because every budget lies within one clock.
+
+The reference is the mean clock arrival at the flip-flops of the instance on
+the port's clock, each flip-flop taken midway between its early and late
+arrival at the corner of the session. SRAMs and clock gates are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Dir
+     - Measured at
+     - Time outside the bank
+   * - in
+     - First leaf loads inside the instance, the bank's input buffers
+     - Latest arrival from the launching edge less the reference (earliest
+       for hold)
+   * - out
+     - Driver inside the instance, the bank's output buffer, with the required
+       time taken through the loads outside the instance only
+     - Period plus the reference less 30 ps less the required time (for
+       hold, the reference plus 8 ps less the hold required time)
+
+Both points lie just inside the partition edge, so the bank's own stub of each
+port net is counted outside. The outside register's clock is taken late at
+launch and early at capture. The required time at an output carries the
+reconvergence credit of its worst path, while an input's arrival carries none.
+A port is not measured when no path of its clock reaches it. These are
+``rsp_data[39:24]``, which the top leaves open, ``dsc_data[63]``, which the
+top ties high, and ``scan_en`` in ``func``, where it is held by case analysis.
+The check fails on a port over its budget, on a group or instance without a
+measured port, on a missing file, on an unparsed line and on a session that
+does not finish.
+
+Run B1 is the top at global route of run T3 with placement-estimated
+parasitics, the routed bank of run R5. The top's netlist and SPEF were written
+from T3's ``5_1_grt.odb`` after ``estimate_parasitics -placement``, and the
+bank's extraction serves both corners. The references came out at 615 to
+639 ps on ``clk`` and 467 to 503 ps on ``ring_clk`` at SS, and at 376 to
+406 ps and 293 to 325 ps at FF.
+
+.. list-table:: Run B1, setup at SS in ``func``, worst time outside the bank (ps)
+   :header-rows: 1
+
+   * - Bank
+     - ``rst_n``
+     - ``req_*``
+     - ``dsc_*``
+     - ``req_free``
+     - ``rsp_*``
+     - ``ring_*``
+     - ``scan_*``
+   * - Budget
+     - 470
+     - 470
+     - 470
+     - 470
+     - 470
+     - 6,000
+     - 470
+   * - 0
+     - 458.8
+     - 254.5
+     - 243.5
+     - 44.9
+     - 177.2
+     - 657.8
+     - **503.7**
+   * - 1
+     - 452.1
+     - 240.4
+     - 300.5
+     - 42.0
+     - 167.5
+     - 4,890.0
+     - **582.5**
+   * - 2
+     - 404.7
+     - 219.6
+     - 265.4
+     - 122.1
+     - 146.8
+     - 648.2
+     - 370.8
+   * - 3
+     - 379.3
+     - 167.7
+     - 280.5
+     - 87.3
+     - 122.7
+     - 591.3
+     - 440.2
+   * - 4
+     - 465.7
+     - 258.5
+     - 348.2
+     - 162.0
+     - 158.5
+     - 744.5
+     - 367.2
+   * - 5
+     - **496.0**
+     - 274.7
+     - 461.5
+     - 186.6
+     - 143.8
+     - 729.7
+     - 351.9
+   * - 6
+     - **520.5**
+     - 205.9
+     - **484.0**
+     - 344.2
+     - 262.2
+     - 776.5
+     - 319.4
+   * - 7
+     - **512.4**
+     - 207.1
+     - **491.0**
+     - 384.7
+     - 247.1
+     - 796.5
+     - 350.4
+
+.. list-table:: Run B1, hold at FF in both modes, least time outside the bank (ps), minimum 0
+   :header-rows: 1
+
+   * - Bank
+     - ``rst_n``
+     - ``req_*``
+     - ``dsc_*``
+     - ``req_free``
+     - ``rsp_*``
+     - ``ring_*``
+     - ``scan_*``
+   * - 0
+     - 168.1
+     - 7.5
+     - 21.7
+     - **-3.1**
+     - **-5.6**
+     - **-2.3**
+     - 193.2
+   * - 1
+     - 175.4
+     - 6.0
+     - 35.4
+     - **-4.8**
+     - **-7.7**
+     - 35.2
+     - 184.0
+   * - 2
+     - 123.3
+     - 8.1
+     - 16.1
+     - 30.2
+     - 16.4
+     - 76.3
+     - 101.4
+   * - 3
+     - 120.4
+     - 2.0
+     - 27.7
+     - 30.9
+     - 8.3
+     - 44.9
+     - 129.6
+   * - 4
+     - 152.7
+     - 11.6
+     - 25.4
+     - 55.7
+     - 25.5
+     - 45.4
+     - 16.9
+   * - 5
+     - 162.2
+     - 19.2
+     - 35.9
+     - 68.6
+     - 23.9
+     - 75.5
+     - 51.4
+   * - 6
+     - 210.9
+     - 10.0
+     - 14.7
+     - 138.2
+     - 49.1
+     - 36.2
+     - **-13.7**
+   * - 7
+     - 208.8
+     - 6.8
+     - 28.0
+     - 160.0
+     - 48.5
+     - 58.6
+     - **-1.2**
+
+In ``shift`` mode setup gave the same figures on the core and ring ports, and
+3,488 to 3,800 ps on the scan ports against 5,000 ps. Bank 1's ``ring_*``
+figure is its ``ring_out`` ports, which reach the top's own ports and so
+include the top's 4,500 ps.
+
+In ``func`` run B1 misses on 14 figures in banks 0, 1 and 5 to 7, and
+``shift`` repeats all of them except the two setup misses on ``scan_in``:
+
+* ``rst_n`` in banks 5 to 7 and ``dsc_valid`` in banks 6 and 7. Synthesis
+  merged the four pairs' reset distribution registers, and likewise their
+  ``dsc_valid`` registers, into those of pair 0
+  (``u_spine_pair0.bank_rst_n_reg`` and ``u_spine_pair0.dsc_valid_reg``),
+  so pairs 1 to 3 take both signals along the spine through a chain of
+  buffers. The short hop assumed above does not hold for these two signals.
+  The whole paths still meet setup, by +14.6 ps at bank 6's uncorrectable
+  error clock gate and by +38.5 ps at ``u_bank7/input_item[27]_reg``.
+* ``scan_in`` in ``func`` in banks 0 and 1, where the route from the top's
+  scan inputs takes more than the 370 ps left after the top's own 100 ps.
+  The whole path from ``scan_in[63]`` to ``u_bank1/newest[10]_reg`` misses
+  setup by 188.8 ps in this mode, in which the scan ports carry no data.
+* Hold on ``req_free`` and ``rsp_*`` in banks 0 and 1, on
+  ``ring_in_data[7]`` in bank 0 and on ``scan_in`` in banks 6 and 7, by 1.2
+  to 13.7 ps. The outside path is shorter than the delay of the capturing
+  register's clock after the reference. The whole paths through the worst
+  port of each group meet hold by +24.8 to +50.9 ps.
+
+The routed top has not been checked yet. Its run takes the sign-off netlists
+and extractions of both levels:
+
+.. code-block:: text
+
+   make verify-budgets FLAT_TOP_NETLIST=build/signoff/dde_top/layout/final.v \
+     FLAT_BANK_NETLIST=build/signoff/dde_bank/layout/final.v \
+     FLAT_PARASITICS='--spef build/signoff/{level}/parasitics/{tag}.spef'

@@ -224,8 +224,10 @@ which the model would otherwise count into every arc, with propagated clocks,
 and with ``scan_en`` free so that the shift arcs are kept. The clock tree path
 arcs on ``clk`` carry the bank's insertion delay without a port driver, and the
 top places each pair's bank clock buffer from the slow view's arcs. A new bank
-view therefore needs a new top clock tree. The bank's port budgets hold for all
-eight placed contexts (*Port budgets of the bank partition*).
+view therefore needs a new top clock tree. The port budgets have been measured
+in the eight placed contexts of the top at global route, and 14 figures miss
+(*Port budgets of the bank partition*, section Check against the placed
+contexts).
 
 Known limits
 ------------

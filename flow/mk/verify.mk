@@ -13,11 +13,14 @@ SCAN_TOP_DB ?= $(BUILD)/dde_top/$(SCAN_STAGE).odb
 FLAT_TOP_NETLIST ?= $(VERIFY_TOP_NETLIST)
 FLAT_BANK_NETLIST ?= $(VERIFY_BANK_NETLIST)
 FLAT_PARASITICS ?= --no-parasitics
+# the port budgets concern the placed wires, so they run only with parasitics
+VERIFY_STEPS = verify-slvt verify-four-state verify-latency verify-flat-timing verify-scan \
+  $(if $(filter --no-parasitics,$(FLAT_PARASITICS)),,verify-budgets)
 
 # the top first, then the bank, netlists or databases
 SLVT_FILES ?= $(VERIFY_TOP_NETLIST) $(VERIFY_BANK_NETLIST)
 
-.PHONY: verify verify-latency verify-scan verify-four-state verify-flat-timing verify-slvt verify-selftest
+.PHONY: verify verify-latency verify-scan verify-four-state verify-flat-timing verify-budgets verify-slvt verify-selftest
 
 verify-latency:
 	scripts/latency_netlist.sh --top $(VERIFY_TOP_NETLIST) --bank $(VERIFY_BANK_NETLIST) --out $(VERIFY_OUT)/latency
@@ -33,6 +36,10 @@ verify-flat-timing:
 	scripts/flat_timing.sh --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST) $(FLAT_PARASITICS) \
 	  --out $(VERIFY_OUT)/flat_timing
 
+verify-budgets:
+	scripts/port_budgets.sh --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST) $(FLAT_PARASITICS) \
+	  --out $(VERIFY_OUT)/port_budgets
+
 verify-slvt:
 	python3 scripts/slvt_share.py $(SLVT_FILES)
 
@@ -45,12 +52,14 @@ verify-selftest:
 	  --out $(VERIFY_OUT)/four_state_selftest
 	scripts/flat_timing.sh --selftest --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST) \
 	  --out $(VERIFY_OUT)/flat_timing_selftest
+	scripts/port_budgets.sh --selftest --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST) \
+	  --out $(VERIFY_OUT)/port_budgets_selftest
 	python3 scripts/slvt_share.py --selftest
 
 # every check runs, and the last line counts the passed and failed ones
 verify:
 	@mkdir -p $(VERIFY_OUT); passed=0; failed=0; \
-	for step in verify-slvt verify-four-state verify-latency verify-flat-timing verify-scan; do \
+	for step in $(VERIFY_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(VERIFY_OUT)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); tail -n 12 $(VERIFY_OUT)/$$step.log; echo "PASS $$step"; \
