@@ -23,3 +23,54 @@ ways; the core-reset stretch changes ``dix_ready`` and ``s_axis_tready`` only
 within their stated bounds; the SRAM chip enable changes nothing at the ports.
 The catches of the descriptor FIFO mutants depend on a forced scrub of bank 5
 pausing its credits for ten cycles, so they can be lost after later changes.
+
+M3: the bank testbench
+----------------------
+
+The bank's draw is taken inside ``u_bank0`` of the top-level bench, and the top
+keeps only 24 bits of a matched address. Mutant 28 (bit 30 of the matched
+address, ``descriptor_odd_data[30]`` stuck at 1 in ``hit_start``) therefore
+survived every bank sign-off run up to R5. The bank testbench (*Testbenches*,
+section Bank testbench) drives ``dde_bank`` alone and compares all 46 bits of
+``rsp_data`` with its own model, and sign-off takes it as an extra bench of the
+bank's configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, ``signoff run``
+     - R5, top-level bench
+     - R6, with the bank testbench
+   * - Mutants caught, all
+     - 29 of 30
+     - 30 of 30
+   * - Mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - Lines
+     - 367 of 369
+     - 369 of 369
+   * - Branches
+     - 184 of 186
+     - 185 of 186
+
+Mutant 28 is caught by the bank testbench's ``latency`` run, and every run of
+that bench fails on it:
+
+.. code-block:: text
+
+   ERROR: edge 726: result slot 22 hit 1 address 91484893c7, expected slot 22 hit 1 address 91084893c7
+   ERROR: edge 750: result slot 28 hit 1 address 91484893c7, expected slot 28 hit 1 address 91084893c7
+   BENCH FAIL 20 errors
+
+The survivor in control logic, mutant 97, holds ``hold_frame`` at 1 where the
+ring node captures a frame's register address. The wrong capture happens only
+on a frame that ends before its address byte and is dropped, and the next
+frame that the node takes captures its address again, so no output is
+expected to change. This is reasoning, and sign-off did not prove it. The bank
+testbench alone catches 45 of the 50 mutants. It misses 17, 23, 26 and 103
+(the scrub write-back clock gate, bit 7 of the scrub timer,
+``compare_uncorrectable[1]`` and the forced-scrub term of ``head_conflict``),
+which the top-level bench catches. The release figures are the top-level
+bench's alone, 96.7% and 95%, since sign-off does not count an extra bench at a
+release. Its five runs take 0.3 s together, and the top-level bench 17 s.

@@ -22,6 +22,12 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# the bank's own ports, where the whole matched address is seen
+[[extra_bench]]
+top = "dde_bank_tb"
+files = ["models/fakeram_256x128.v", "models/fakeram_256x64.v", "tb/dde_bank_tb.sv"]
+plusargs = ["+test=lookup", "+test=latency", "+test=ecc", "+test=ring", "+test=reset"]
+
 # port budgets of the partition, derived in the port budget document
 [[timing.port]]
 name = ["*"]
