@@ -113,6 +113,19 @@ if {[worst max] < 0.0} {
   }
 }
 
+# New cells at the top would need the whole top routed again, four hours in run T2, so
+# its stage ends with the swaps and leaves what they miss in the report.
+if {$level eq "dde_top"} {
+  if {[info exists moved] && $moved > 0} {
+    error "threshold-voltage swaps moved $moved cells of the routed top"
+  }
+  puts $fh "after, no new wires, misses left without buffer repair"
+  puts $fh [join [slack_summary] \n]
+  close $fh
+  write_db $stage_dir/5_3_eco.odb
+  exit
+}
+
 # otherwise a repair with buffers, hold first with the delay cells freed
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 if {[worst min] < 0.0} {

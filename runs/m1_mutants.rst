@@ -30,7 +30,7 @@ M3: the bank testbench
 The bank's draw is taken inside ``u_bank0`` of the top-level bench, and the top
 keeps only 24 bits of a matched address. Mutant 28 (bit 30 of the matched
 address, ``descriptor_odd_data[30]`` stuck at 1 in ``hit_start``) therefore
-survived every bank sign-off run up to R5. The bank testbench (*Testbenches*,
+survived every bank sign-off run up to R5. The bank testbench (testbench document,
 section Bank testbench) drives ``dde_bank`` alone and compares all 46 bits of
 ``rsp_data`` with its own model, and sign-off takes it as an extra bench of the
 bank's configuration.
