@@ -1,12 +1,11 @@
-T3: stray repeaters taken out of the top's fences
-=================================================
+T3: stray repeaters taken out of the top's fences, and the routed top
+=====================================================================
 
 Run T3 is the top's clock tree stage and global route, ``make
 build/dde_top/5_1_grt.odb`` with 8 threads a stage, on T2's placement and the
 views of bank run R5, with the repeater search that ``flow/cts.tcl`` now runs
 at the top (commit 607f6db). It was made in a build folder of its own while T2
-was in detailed routing. Its detailed route, started again at commit ddfa18e
-with the top's limit of 15 passes, was running when this record was written.
+was in detailed routing, and then taken on to GDS.
 
 Cause
 -----
@@ -91,11 +90,61 @@ T2's three worst paths pass by +61 to +265 ps, and the worst path left is
 ``u_top_registers.event_held[26]`` to a counter register under the pair 0
 tap (+5.4 ps). A trial of the same change at 6 threads gave the same figures.
 
+Detailed route, ECO and GDS
+---------------------------
+
+The detailed route ran from T3's global-route database at 12 threads (commit
+04f87a8), 8,950 s for the stage, with a peak of 25.1 GB. The router's markers
+fell to zero in its 13th pass, within the top's limit of 15:
+
+.. code-block:: text
+
+   35624  11104  10030  1717  647  345  143  111  94  64  8  2  0
+   Total wire length = 719629 um.
+   Total number of vias = 700040.
+
+T2's route of the same placement stood at 61 markers from its 12th pass on.
+The passes took 21, 31, 27 and 21 minutes, then 11 minutes or less each.
+
+On the extracted wires setup was -28.7 ps at SS (TNS -135.3 ps), on the
+ring node's read path. The ECO stage (commit aa4c3d6), which at the top
+swaps threshold voltages alone and adds no cells, brought it to +2.0 ps with
+no cell moved and no new wire. Hold at FF stayed at +0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Router markers
+   * - Global route
+     - +5.4
+     - 0.0
+     - +2.2
+     - 
+   * - Detailed route, extracted
+     - -28.7
+     - -135.3
+     - +0.2
+     - 0
+   * - ECO and final
+     - +2.0
+     - 0.0
+     - +0.2
+     - 0
+
+The final stage counts 64,759 cells and 18.3% of the core less the banks.
+Its clock report gives 11,351 ``clk`` registers at 573.1 ps mean insertion at
+SS (535.3 to 603.9 ps), and the 490 port registers within -24.5 and +24.7 ps
+of the mean. Three pins break the 320 ps slew limit, two of them the inputs
+of ``place8204`` and ``place8205`` at 373.7 ps.
+
 Not done
 --------
 
-T3 has no finished detailed route, extraction or sign-off run. Its placement
-is T2's, since the change lies in the clock tree stage.
+T3's placement is T2's, since the change lies in the clock tree stage.
 The buffers are still left outside the fences at placement, where mapping
 them into their fence would be the better fix, and the tap subtrees (200 to
 260 ps below each tap) are deeper than they need to be.
