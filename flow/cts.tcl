@@ -499,9 +499,9 @@ detailed_placement
 
 # timing repair
 # scan_en is held constant in every sign-off mode, and left free here only so that shift
-# paths get hold repair. The scan ports matter for setup only in shift mode, at 10 ns, so
-# their own paths are not repaired for setup.
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
+# paths get hold repair. Sign-off times the scan inputs in functional mode too, and the
+# top's cross the die to the banks, so only the bank leaves their setup unrepaired.
+set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
 # SRAM inputs get extra hold margin in the flow, since the macro view is typical only
 set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
 if {[llength $ram_clock_pins]} {

@@ -15,7 +15,9 @@ read_constraints
 dont_use_cells
 set block [ord::get_db_block]
 set reports $stage_dir/reports
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
+# The top's scan inputs cross the die to the banks, so the top repairs their setup in
+# functional mode, where sign-off times them too.
+set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
 
 # extracted parasitics, as the final stage reads them
 foreach corner $corners {

@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 set reports $stage_dir/reports
-# the scan ports matter for setup only in shift mode, at 10 ns
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
+# The top's scan inputs cross the die to the banks, so the top repairs their setup in
+# functional mode, where sign-off times them too.
+set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.

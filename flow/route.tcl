@@ -7,7 +7,9 @@ set ::clock_tree_built 1
 read_constraints
 dont_use_cells
 # flow-only constraints, as in the clock tree stage
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
+# The top's scan inputs cross the die to the banks, so the top repairs their setup in
+# functional mode, where sign-off times them too.
+set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
 set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
 if {[llength $ram_clock_pins]} {
   set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins

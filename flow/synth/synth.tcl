@@ -68,6 +68,12 @@ foreach module $blackboxes {
   }
 }
 
+# Each pair's reset register stands beside its own banks. Merged as equal
+# registers, pair 0's alone was left to reset all eight banks across the spine.
+yosys proc
+yosys select -set pair_resets w:u_spine_pair*.bank_rst_n {%ci1:+$dff[Q]} {t:$dff} %i
+yosys setattr -set keep 1 @pair_resets
+
 # generic synthesis
 # ABC runs once, at the end with the Liberty, so nothing is mapped twice.
 # Adders take Kogge-Stone carry trees, which ABC's restructuring alone does
