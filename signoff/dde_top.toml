@@ -62,6 +62,17 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["match_data[47]"]
+reason = "slot 0 is valid in every match beat, so its valid bit is constant 1 (Interface of the Celesta-DDE engine, section Reorder and match stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "a TLAST beat carries k + 1 bytes for the highest set TKEEP bit k, and TKEEP zero counts as one byte, so bit 0 never changes the count (Interface of the Celesta-DDE engine, section Ingress stream)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -83,3 +94,28 @@ reason = "the frame's address, write flag and data are held from before the requ
 scheme = "qualified"
 from = ["u_top_ring_node.performed_reg", "u_top_ring_node.read_held[*]_reg"]
 reason = "the outcome and read data are held from before the acknowledge rises until the next request, and the ring side loads them only on the synchronised acknowledge"
+
+# the resets, in the specification's resets section
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.capture_reg"]
+reason = "the core reset enters at the foot through dde_sync2 and is held four more cycles there"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.capture_reg"]
+reason = "the ring reset enters at the south-west corner through dde_sync2"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_hold[3]_reg", "u_core_reset_sync.q_reg"]
+to = ["u_top_ring_node.u_core_reset_sync.capture_reg"]
+reason = "the core reset level reaches the top ring node's ring side only through dde_sync2, as core_active, so that frames are refused during core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spine_pair*.bank_rst_n_reg"]
+to = ["u_bank*.rst_n"]
+reason = "inside each bank rst_n reaches the ring side only through the ring node's dde_sync2, a crossing that the bank's own sign-off judges as a reset synchroniser"
