@@ -502,7 +502,8 @@ The top's die follows from the bank's width, the foot band at 56% of its
 planned area, and the 1.5:1 aspect ratio, by the loop in
 ``flow/floorplan_top.tcl``. The layouts of runs R5 and T1 still use the
 outline with 12% (bank die 105.192 x 94.500 um, top die 298.404 x 447.660
-um). RTL freeze has not been declared, since the top has not yet been routed.
+um). RTL freeze is declared with this outline (*Celesta-DDE engine
+specification*, section RTL freeze).
 
 Floorplan check
 ---------------

@@ -234,20 +234,20 @@ Known limits
 
 The open items stand in ``signoff/pending``, all of them open.
 
-* The bank passes its whole sign-off run (run R5). Its utilization is 62.3%
+* The bank passes its whole sign-off run (runs R5 and R6). Its utilization is 62.3%
   against the specification's 56%, and the outline for RTL freeze corrects it
   (*Floorplan*, section Outline for RTL freeze).
-* The top has no routed database, final netlist or GDS that sign-off has
-  judged. Its detailed routing did not start, because setup at global route
-  was -59.1 ps (run T1). Its checks gatesim, equiv, rtl, structure, crossings,
-  placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
-  parasitics, slack, clocks, electrical, record and levels are open.
-* Flat timing has not run with parasitics. Without them, its shift-mode run
-  fails at the SE pins of the ``ring_clk`` flops, where ``scan_en``, timed
-  against ``clk``, meets the 941 ps bound between the clocks. The constraint
-  of ``scan_en`` toward ``ring_clk`` is open.
-* The latency, scan shift and four-state runs pass on the routed bank with
-  the top at global route (run V2), and have not been made on a routed top.
+* The top is routed, and its whole sign-off run leaves four checks open
+  (run T3): functional setup on one scan-input path (-39.9 ps), the
+  static IR drop (8.6% against 2%), slew on three data pins and on three
+  ``ring_clk`` clock pins. The flow now repairs the top's scan inputs, and
+  keeps each pair's reset register, which synthesis had merged into pair 0's.
+  Neither change has been routed yet.
+* Flat timing with extracted parasitics fails on the same scan inputs
+  (-501.2 ps into bank 0) and on shift-mode hold at one scan enable
+  (-14.3 ps), and the port budgets miss on 22 figures (run V3).
+* The latency, scan shift, four-state and SLVT checks pass on both routed
+  levels (run V3).
 
 These limits follow from the flow itself:
 

@@ -366,3 +366,39 @@ Utilization is standard-cell area (with taps, clock and repair buffers,
 without fill) over the core area less the macros, and is 56% in the
 partitions, set by die cost with four engines per die. The derivation of the
 outlines from the synthesized area is in *Floorplan*.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 009c02b, the last commit to change it. The
+first whole pass of both levels, from the RTL to GDS and a full sign-off run of
+each level (runs R6 and T3), called for no change to the RTL. It called for one
+change to synthesis, which keeps each pair's reset distribution register. From
+the freeze on, a change to the RTL needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
+The outlines for the frozen RTL come from 56% utilization with the 25% growth
+that the routed bank showed over its scan netlist (*Floorplan*, section Outline
+for RTL freeze):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Derivation
+     - Core
+     - Die
+   * - ``dde_bank``
+     - cells (2,333.6 + 315.4) x 1.25 = 3,311.2 um2, over 0.56, plus
+       4,213 um2 of SRAMs
+     - 109.728 x 92.340 um, 10,125.9 um2
+     - 111.888 x 94.500 um, 10,573 um2
+   * - ``dde_top``
+     - eight banks, foot band cells 6,774.2 x 1.25 = 8,467.7 um2 over 0.56,
+       and an aspect ratio of 1.5
+     - 
+     - 301.644 x 452.520 um, 136,500 um2
+
+The layouts of runs R6 and T3 still use the earlier outline with a 12%
+allowance (bank die 105.192 x 94.500 um, top die 298.404 x 447.660 um), in
+which the routed bank reached 62.3%.

@@ -144,15 +144,48 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``t1_top_route.rst``
    * - T3
      - top
-     - global route, detailed route running
-     - +5.4
+     - GDS, sign-off run, OPEN
+     - -39.9
+     - -39.9
+     - +0.2
      - 0
-     - +2.2
      - 0
-     -
      - 18.3%
      - 64,759
      - ``t3_top_strays.rst``
+   * - R6
+     - bank
+     - sign-off run, PASS
+     - +4.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 62.3%
+     - 21,831
+     - R5's layout, with the bank testbench, ``m1_mutants.rst``
+   * - B1
+     - both
+     - port budgets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port budget document, section Check against the placed contexts
+   * - V3
+     - both
+     - netlist checks, routed
+     - -501.2
+     - 
+     - -14.3
+     - 
+     - 
+     - 
+     - 
+     - ``v3_routed_netlists.rst``
    * - C1
      - both
      - CI steps
@@ -164,8 +197,8 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 
      - 
      - ``c1_chain_length.rst``
-   * - M1, M2
-     - top
+   * - M1 to M3
+     - both
      - mutants
      - 
      - 
@@ -193,5 +226,8 @@ to the partitions' 56%.
 
 Run V2 is ``make verify`` on the routed bank of run R5 and the top's netlist
 written from run T1's global-route database, described in ``t1_top_route.rst``.
-``signoff.csv`` holds the figures of the bank's sign-off run R5, written by
-``signoff run --record``.
+``signoff.csv`` holds the figures of the sign-off runs, written by the
+``record`` check of ``signoff run``: the bank's from R5 and R6, the top's from
+T3. T3's setup and hold are sign-off's, from the top's own registers and the
+banks' timing models. V3's are flat timing's, functional setup at SS and
+shift-mode hold at FF.

@@ -10,49 +10,69 @@ credit link. The design is built in ASAP7 for 1.0625 GHz (941 ps) in two
 levels: the top `dde_top` and the partition `dde_bank`, hardened once and
 placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
-![The top level, placed (run T1)](runs/img/dde_top_place.png)
+![The top level, routed (run T3)](runs/img/dde_top_routed.png)
 
 ## Status
 
-Figures come from the runs named in each row: R5 (the bank, flow of commit `4fee765`), T1 (the top, flow of commit `51d8829`, against the views of bank run R2), T2 (the top, flow of commit `4fee765` to global route and of `bba300a` in detailed route, stopped), T3 (the top's clock tree and global route, flow of commit `607f6db`) and V2 (netlist checks on both), all on the RTL of commit `009c02b`, the last to change it.
-The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R5). The engine is
-**not signed off**: no routed top exists yet, so no whole sign-off run of the
-top has been made. Run T2 was stopped in detailed routing with 61 router
-markers after 14 passes and almost four hours, without a routed database. Run
-T3, whose clock tree stage rebuilds the stray repeaters of the top's fences,
-passed global route at +5.4 ps and was in detailed routing (at most 15 passes,
-commit `ddfa18e`) when these figures were written.
+Figures come from the runs named in each row: R6 (the bank's sign-off run, on
+its layout of run R5, flow of commit `4fee765`), T3 (the top from the clock
+tree to GDS and its whole sign-off run, flow of commits `607f6db` to
+`aa4c3d6`, against the views of bank run R5), V3 (the netlist checks on both
+routed levels) and B1 (the port budgets on T3's global route), all on the RTL
+of commit `009c02b`, the last to change it.
+
+The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R6). The engine is
+**not signed off**: both levels reach GDS, and the top's whole sign-off run
+(T3) leaves four checks open, each in `signoff/pending` with its figure. The
+top's setup misses by 39.9 ps on one path, from `scan_in[45]` to bank 0's scan
+input, in functional mode, where the flow had left the scan inputs
+unrepaired. The static IR drop is 8.6% against 2%, and three data pins and
+three `ring_clk` pins break their slew limits. The top routed without a
+router marker and passes drc, lvs, routing, hold, equivalence and the gate
+simulations. The flow at the head repairs the scan inputs and keeps each
+pair's reset register. Run T4 of the top on it has not yet been routed, so
+the head's figures may differ from T3's.
+
+**RTL freeze** is declared as of commit `009c02b`: the first whole pass of
+both levels called for no change to the RTL. A change to the RTL now needs a
+reason from a report, a review or a failing test, named in its commit. The
+outlines that 56% utilization gives for the frozen RTL are a bank die of
+111.888 x 94.500 um (10,573 um2, core 10,125.9 um2) and a top die of
+301.644 x 452.520 um (136,500 um2), derived in the specification, section RTL
+freeze. The layouts of runs R5 and T3 still use the earlier outline.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps routed and extracted; top +5.4 ps (TNS 0) at global route, not yet routed | R5, T3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +2.2 ps at global route | R5, T3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps; top **-39.9 ps** on `scan_in[45]` in functional mode, all other 24,352 endpoints met (flow's own report +2.0 ps); flat timing **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R6, T3, V3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +0.2 ps; flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R6, T3, V3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank in RTL, on the synthesized and placed netlists, and on the routed bank with the top at global route; 24 same-cycle pairs | V1, V2 |
-| Utilization of a partition | 56% | **62.3%** in the routed bank (51.5% at placement); the outline for freeze is derived from this | R5 |
-| Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | T1 |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
+| Utilization of a partition | 56% | **62.3%** in the routed bank; the outline for freeze is derived from it | R5 |
+| Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | T3 |
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
-| Scan | at most 350 flops a chain, chains per partition | bank 15 chains, longest 304; top 38 chains, longest 307; the `ring_clk` chains on ports 14 and 37 | R5, T1 |
-| SLVT share | at most 35% of cells | 0% at both levels | V2 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7, 61 markers when its detailed route was stopped | R5, T2 |
-| Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV); top not run | R5 |
-| Power | | bank 23.7 mW, of which 21.6 mW in its SRAMs (an *estimate*: the SRAMs have a typical view only) | R5 |
-| Clock | skew at port registers within the bank's limit | bank insertion 285 ps at SS, skew 48.5 ps, port skew 25.0 ps, slew 33.1 ps | R5 |
-| Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,407: 21,831 a routed bank, 64,759 top at global route | R5, T3 |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 96.7%, 95% | testbench, R5 |
-| Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 99.5%, 98.9% | testbench, R5 |
+| Scan | at most 350 flops a chain, chains per partition | 158 chains shift on both routed levels, the longest 307 flops | V3 |
+| SLVT share | at most 35% of cells | 0.0% (19 of 220,547 cells) | V3 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7, 0 markers after 13 passes | R5, T3 |
+| Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV); top **8.62%** on VDD and **8.46%** on VSS (60.3 mV, inside bank 4), with one source point a bump | R6, T3 |
+| Power | | bank 23.7 mW, top 202.1 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R6, T3 |
+| Clock | skew at port registers within the bank's limit | bank insertion 285 ps at SS, port skew 25.0 ps; top `clk` insertion 573.1 ps mean at SS, port registers within -24.5 and +24.7 ps of the mean | R5, T3 |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,407: 21,831 a routed bank, 64,759 at the routed top | R5, T3 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100% and 95% with the bank testbench, 96.7% and 95% with the top-level bench alone | testbench, R6 |
+| Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% | testbench, R6 |
+| Port budgets in the placed contexts | the budgets of the port budget document | **14 figures miss** on the top at global route, **22** on the routed top | B1, V3 |
 
 What is closed: the specification and interface, the reference model, two
-protocol models, the full RTL, the self-checking testbench (twelve sign-off
-runs and the chunk-number wrap run, all passing), constraints for both modes
-at both levels, synthesis, and the bank from floorplan to GDS, its views for
-the top and its whole sign-off run, which passes. The flow's ECO stage
-repairs the extracted bank by threshold-voltage swaps without new wires.
+protocol models, the full RTL, the self-checking testbenches of the top and
+the bank, constraints for both modes at both levels, synthesis, the bank from
+floorplan to GDS with its views and its whole sign-off run, which passes, and
+the top from floorplan to GDS, routed without a marker, with its whole
+sign-off run. The latency, four-state, scan shift and SLVT checks pass on both
+routed netlists.
 
-What is open: the top's detailed route (runs T2 and T3, above), the top's GDS
-and whole sign-off run, flat timing with extracted parasitics, the netlist
-runs on a routed top, the top's IR drop, the bank's utilization (62.3% against
-56%), and RTL freeze, which waits for the top's full pass. Each stands in
+What is open: the top's sign-off misses (setup on one scan input path, the static IR drop, three data pins and three `ring_clk` pins over their slew limits), flat timing with
+extracted parasitics (the same scan inputs, and shift-mode hold at one scan
+enable), the port budgets, the bank's utilization (62.3% against 56%), and the
+top's next route (run T4) with the fixes in the flow. Each stands in
 `signoff/pending` or in the records under `runs/`.
 
 ## Layout
@@ -60,7 +80,7 @@ runs on a routed top, the top's IR drop, the bank's utilization (62.3% against
 | Level | Picture | Record |
 |---|---|---|
 | `dde_bank`, routed (R5) | ![bank](runs/img/dde_bank_routed.png) | `runs/r2_bank_final.rst` |
-| `dde_top`, placed (T1) | ![top](runs/img/dde_top_place.png) | `runs/t1_top_route.rst` |
+| `dde_top`, routed (T3) | ![top](runs/img/dde_top_routed.png) | `runs/t3_top_strays.rst` |
 
 ## Use
 
@@ -78,7 +98,7 @@ every level and is the only sign-off of this project.
 | `make views`, `make gds-dde_bank` | The bank to GDS, with its LEF abstract and Liberty models for the top |
 | `make gds-dde_top` | The top to GDS, against the bank's views |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the netlist and floorplan checks on the routed netlists |
-| `make verify` | Netlist latency, scan shift, four-state, flat timing and SLVT scripts |
+| `make verify` | Netlist latency, scan shift, four-state, flat timing and SLVT scripts, and with parasitics the port budgets in the placed contexts |
 | `make model` | The two Murphi protocol models, outside CI |
 | `python3 model/generate_cases.py` | Regenerates the testbench cases |
 
