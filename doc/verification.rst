@@ -236,6 +236,15 @@ all. A session passes when every context has endpoints and no negative slack,
 no endpoint is unconstrained, and, with parasitics, no driver of a net with a
 load is left without them.
 
+Port budgets
+------------
+
+``scripts/port_budgets.sh`` (``make verify-budgets``) reads the same netlists
+and parasitics as flat timing and measures, in each of the eight placed
+contexts, the time spent outside the bank on every port against its budget
+(*Port budgets of the bank partition*, section Check against the placed
+contexts). It runs only with parasitics.
+
 SLVT share
 ----------
 
@@ -370,3 +379,10 @@ shifted. Flat timing of those placed levels with ``estimate_parasitics
 -placement`` SPEF counted the same buffers, 28 at the top and 12 in each bank,
 as 124 loaded drivers without parasitics. That run had no clock tree, so only its SPEF reading and
 annotation check were exercised. Routed SPEF does not exist yet.
+
+Run V3 takes both routed levels, runs R5 and T3, with sign-off's netlists and
+extractions for flat timing and the port budgets. Latency, four-state, scan
+shift and SLVT share pass. Flat timing fails on functional setup at the scan
+inputs of banks 0 to 2 (-501.2 ps) and on shift-mode hold at the scan enable
+of ``u_ring_reset_sync.capture_reg`` (-14.3 ps), and the port budgets miss on
+22 figures. The record of run V3 gives the figures and causes.
