@@ -148,3 +148,40 @@ T3's placement is T2's, since the change lies in the clock tree stage.
 The buffers are still left outside the fences at placement, where mapping
 them into their fence would be the better fix, and the tap subtrees (200 to
 260 ps below each tap) are deeper than they need to be.
+
+Sign-off run
+------------
+
+The top's whole sign-off run (``signoff run signoff/dde_top.toml --record``,
+``-j 7``, patience 3) read T3's final database and GDS with the views and the
+passing run R6 of the bank. A first run of 3,190 s listed two structure items
+and twelve reset crossings that the configuration did not yet name, and failed
+14 checks only on pending rows that nothing failed under any more. With the
+ports and crossings named and the pending list made exact, the open checks
+are these:
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/SS: -0.039932 ns (at least 0), scan_in[45] to u_bank0/scan_in[7]; 1 of 24353 endpoints miss
+   OPEN  ir           fail drop/VDD: 8.619 % (at most 2), 60.3 mV at u_bank4 (53.676, 298.856)
+                      fail drop/VSS: 8.4617 % (at most 2), 59.2 mV at u_bank0 (53.676, 98.696)
+   OPEN  electrical   fail slew/func/SS: 3 pins over; worst place8205/A 0.3737 ns (at most 0.32)
+   OPEN  clocks       fail slew/func/TT: 165.95 ps (at most 60), u_ring_reset_sync.capture_reg/CLK; 3 of 11435 pins over
+
+Sign-off's figures for the run: 46,452 synthesized cells, cell area
+9,393.8 um2, wire length 719,630 um, power 202.06 mW,
+setup -39.9 ps and hold +0.24 ps over 49,366 timed endpoints. Each bank
+counts in the power with the 23.67 mW of its own run. The drc check ran the
+deck on 270 of the die's 1,350 windows, and the other windows were not
+checked.
+
+The scan-input miss is a flow fault: the flow's own timing set a false path
+on the scan inputs for setup, while sign-off times them in functional mode
+with the top's 100 ps budget. The IR drop is read with one source point for
+each bump, from the feed points in the top's power configuration. Its cause
+inside the banks has not been examined. The ``ring_clk`` slew comes from the
+clock tree stage, which moves each reset synchronizer's first stage beside its
+port's input buffer after the tree is built. ``u_ring_reset_sync.capture_reg``
+therefore stands at (18.8, 1.1) um, 170 um from its leaf buffer
+``clkbuf_3_4__f_ring_clk_regs`` at (120.7, 71.6) um. Moving the flops before
+the tree is built would avoid it, and has not been done.
