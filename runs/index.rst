@@ -153,6 +153,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 18.3%
      - 64,759
      - ``t3_top_strays.rst``
+   * - T4
+     - top
+     - global route
+     - +18.5
+     - 0
+     - +11.0
+     - 0
+     -
+     - 18.4%
+     - 65,226
+     - flow of commit 7b3b193, with the scan inputs repaired and the pair reset registers kept
    * - R6
      - bank
      - sign-off run, PASS

@@ -30,8 +30,9 @@ unrepaired. The static IR drop is 8.6% against 2%, and three data pins and
 three `ring_clk` pins break their slew limits. The top routed without a
 router marker and passes drc, lvs, routing, hold, equivalence and the gate
 simulations. The flow at the head repairs the scan inputs and keeps each
-pair's reset register. Run T4 of the top on it has not yet been routed, so
-the head's figures may differ from T3's.
+pair's reset register. Run T4 of the top, on that flow (commit `7b3b193`),
+reached global route at +18.5 ps setup and +11.0 ps hold with no overflow, and
+has not been routed yet, so the head's figures may differ from T3's.
 
 **RTL freeze** is declared as of commit `009c02b`: the first whole pass of
 both levels called for no change to the RTL. A change to the RTL now needs a
