@@ -157,8 +157,9 @@ The top's whole sign-off run (``signoff run signoff/dde_top.toml --record``,
 passing run R6 of the bank. A first run of 3,190 s listed two structure items
 and twelve reset crossings that the configuration did not yet name, and failed
 14 checks only on pending rows that nothing failed under any more. With the
-ports and crossings named and the pending list made exact, the open checks
-are these:
+ports and crossings named and the pending list made exact, the second run
+(about 52 minutes) ended ``SIGNOFF OPEN dde_top (not signed off): 25 passed;
+open: ir, slack, clocks, electrical``, with these misses:
 
 .. code-block:: text
 
