@@ -23,7 +23,8 @@ of commit `009c02b`, the last to change it.
 
 The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R6). The engine is
 **not signed off**: both levels reach GDS, and the top's whole sign-off run
-(T3) leaves four checks open, each in `signoff/pending` with its figure. The
+(T3) ends `SIGNOFF OPEN dde_top`: 25 checks pass and four are open, each in
+`signoff/pending` with its figure. The
 top's setup misses by 39.9 ps on one path, from `scan_in[45]` to bank 0's scan
 input, in functional mode, where the flow had left the scan inputs
 unrepaired. The static IR drop is 8.6% against 2%, and three data pins and
