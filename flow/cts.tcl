@@ -63,7 +63,40 @@ proc add_buffer {master name input output x y} {
   return $net
 }
 
+# A synchronizer's first stage that takes a port straight from outside has the port's
+# whole budget counted from the other clock's mean arrival, so it is fed straight from the
+# port's input buffer and placed beside it.
+proc feed_synchronizers {} {
+  set block [ord::get_db_block]
+  foreach flop [$block getInsts] {
+    if {![string match *_sync.capture_reg* [$flop getName]]} {
+      continue
+    }
+    set net [[$flop findITerm D] getNet]
+    set previous $net
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set previous $net
+      set driver [[$net getFirstOutput] getInst]
+      set net [expr {[string match BUF* [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
+    }
+    if {$net eq "NULL" || $previous eq $net} {
+      continue
+    }
+    set buffer [[$previous getFirstOutput] getInst]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $previous
+    $flop setLocation {*}[$buffer getLocation]
+    puts "synchronizer [$flop getName] fed from [$buffer getName], the input buffer of [[lindex [$net getBTerms] 0] getName]"
+  }
+}
+
 if {$step eq "tree"} {
+  # before the trunk sorts the registers into bands
+  if {$level eq "dde_top"} {
+    feed_synchronizers
+    detailed_placement
+  }
+
   # clock gates
   # Synthesis maps every gate to ICGx1 RVT, whose slow output made the gated subtrees up
   # to 140 ps late against the free registers. ICGx4 LVT drives the subtree root hard
@@ -472,28 +505,12 @@ if {$level eq "dde_top"} {
   }
 }
 
-# A synchronizer's first stage that takes a port straight from outside has the port's
-# whole budget counted from the other clock's mean arrival, so it is fed straight from the
-# port's input buffer and placed beside it.
-foreach flop [$block getInsts] {
-  if {![string match *_sync.capture_reg* [$flop getName]]} {
-    continue
-  }
-  set net [[$flop findITerm D] getNet]
-  set previous $net
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set previous $net
-    set driver [[$net getFirstOutput] getInst]
-    set net [expr {[string match BUF* [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
-  }
-  if {$net eq "NULL" || $previous eq $net} {
-    continue
-  }
-  set buffer [[$previous getFirstOutput] getInst]
-  [$flop findITerm D] disconnect
-  [$flop findITerm D] connect $previous
-  $flop setLocation {*}[$buffer getLocation]
-  puts "synchronizer [$flop getName] fed from [$buffer getName], the input buffer of [[lindex [$net getBTerms] 0] getName]"
+# The bank moves its synchronizer after the tree, as in its routed run R5, whose clock
+# checks pass. At the top, moved there after the tree, the ring_clk synchronizer stood
+# 170 um from its leaf buffer, with 166 ps of clock slew against 60 (run T3), so the top
+# moves it before the tree is built.
+if {$level eq "dde_bank"} {
+  feed_synchronizers
 }
 detailed_placement
 

@@ -49,6 +49,63 @@ puts $fh "level $level, $::env(THREADS) threads"
 puts $fh "before"
 puts $fh [join $before \n]
 
+# Slew at the top, by threshold-voltage swaps of the drivers alone, since the R, L and SL
+# cells share their layout and the wires stand. In run T3 three data pins stood over the
+# 320 ps limit at SS on the extracted wires, behind an RVT inverter that drives a long
+# net. Each round swaps every driver of a net over the limit one flavour faster (R to L,
+# L to SL). The swaps are made before the router is opened, which would drop the wires of
+# every net it is told of. The bank's routed run R5 has no slew miss.
+proc slew_violators {} {
+  set file $::reports/5_3_eco_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set fh [open $file]
+  set pins {}
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  close $fh
+  return [lsort -unique $pins]
+}
+if {$level eq "dde_top"} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators]
+    if {![llength $pins]} {
+      break
+    }
+    set swapped {}
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[dict exists $swapped [$inst getName]]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+          continue
+        }
+        set faster [[ord::get_db] findMaster $stem[dict get {R L L SL} $flavour]]
+        if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
+          continue
+        }
+        $inst swapMaster $faster
+        dict set swapped [$inst getName] 1
+        puts $fh "slew round $round: [$inst getName] $master to [$faster getName], for $name"
+      }
+    }
+    if {![dict size $swapped]} {
+      break
+    }
+  }
+  set left [slew_violators]
+  puts $fh "slew: [llength $left] pins over the limit after the swaps[expr {[llength $left] ? ": $left" : ""}]"
+}
+
 # Nothing to mend: the routed database goes on as it is.
 if {[worst max] >= 0.0 && [worst min] >= 0.0} {
   puts $fh "no setup or hold miss on the extracted wires, no change"

@@ -28,8 +28,10 @@ report_tns >> $reports/5_grt_before_repair.rpt
 
 # repair on global route parasitics
 # The margins cover the extracted wires, on which setup came out 30 to 40 ps worse than
-# on this estimate, and a few long nets went over the slew limit.
-repair_design -slew_margin 20 -cap_margin 10
+# on this estimate, and a few long nets went over the slew limit. With 20% at the top,
+# three pins of the routed top still stood over the limit (run T3, up to 374 ps against
+# 320, behind an inverter that an SLVT swap brings only to 331), so the top keeps 40%.
+repair_design -slew_margin [dict get {dde_bank 20 dde_top 40} $level] -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
