@@ -326,10 +326,14 @@ The top has 2% of the supply, 14 mV. The die is taken at 260 mW
 The chip feeds the engine through flip-chip bumps of 50 um pitch in both
 axes, VDD and VSS alternating in a checkerboard and centred on the die, which
 gives 6 by 9 bumps, 27 for each rail, and takes 14 mA for each bump. A bump's
-pad is 25 um square. It feeds every M9 strap of its rail that crosses the pad,
-at the pad's centre line, which is one strap for most pads since a rail's
-straps stand 21.6 um apart. These points are sign-off's supply sources for the
-IR drop check, listed in ``signoff/dde_top.power.toml``, which
+pad is 25 um square and lands on every M9 strap of its rail that crosses it,
+over the whole 25 um that the pad covers; that is one strap for most pads,
+since a rail's straps stand 21.6 um apart. Sign-off takes a supply source as a
+square of the strap's width around a point, so each pad is written as a row of
+points 1.6 um apart along each such strap (15 or 16 a strap). Run T3 was
+checked with one point a pad, at the pad's centre line, which puts a bump's
+whole current through one 1.6 um square of M9. These points are sign-off's
+supply sources for the IR drop check, listed in ``signoff/dde_top.power.toml``, which
 ``flow/util/bump_sources.py`` writes from the grid. ``make signoff-dde_top``
 writes them again from the routed top and stops if they differ from the
 committed list. A rail's bumps stand 70 um apart on the diagonal, so most of

@@ -4,9 +4,11 @@ usage: openroad -python -exit flow/util/bump_sources.py DATABASE OUTPUT
 
 The chip feeds the engine through a flip-chip bump array of 50 um pitch in
 both axes, VDD and VSS alternating in a checkerboard and centred on the die.
-A bump's pad is 25 um square, and it feeds every M9 strap of its own rail
-that crosses the pad, at the pad's centre line, or else the nearest point of
-such a strap.
+A bump's pad is 25 um square and lands on every M9 strap of its own rail
+that crosses it, over the whole length that the pad covers. Each such
+stretch is written as a row of points a strap's width apart on the strap's
+centre line, since sign-off takes a square of the strap's width around each
+point. A pad over no strap of its rail feeds the nearest point of one.
 """
 
 import sys
@@ -46,7 +48,16 @@ def under_pad(rail, x, y):
     for x0, y0, x1, y1 in straps[rail]:
         if x1 < x - half or x0 > x + half or y1 < y - half or y0 > y + half:
             continue
-        points.append((min(max(x, x0), x1), min(max(y, y0), y1)))
+        vertical = y1 - y0 > x1 - x0
+        width = x1 - x0 if vertical else y1 - y0
+        middle = (x0 + x1) / 2 if vertical else (y0 + y1) / 2
+        low = max(y - half, y0) if vertical else max(x - half, x0)
+        high = min(y + half, y1) if vertical else min(x + half, x1)
+        count = max(1, int((high - low) // width))
+        start = (low + high) / 2 - (count - 1) * width / 2
+        for index in range(count):
+            along = start + index * width
+            points.append((middle, along) if vertical else (along, middle))
     return points or [nearest(rail, x, y)]
 
 
@@ -76,7 +87,8 @@ for row in range(rows):
 
 with open(output, "w") as handle:
     handle.write(f"# written by flow/util/bump_sources.py from the grid in dde_top/{database.split('/')[-1]}\n")
-    handle.write(f"# {columns} x {rows} bumps of {PITCH:.0f} um pitch and {PAD:.0f} um pads, VDD and VSS in a checkerboard\n")
+    handle.write(f"# {columns} x {rows} bumps of {PITCH:.0f} um pitch and {PAD:.0f} um pads, VDD and VSS in a checkerboard,\n")
+    handle.write("# each pad a row of points a strap's width apart along every strap of its rail under it\n")
     handle.write("[power]\n")
     for rail, points in sources.items():
         text = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
