@@ -102,11 +102,20 @@ The first stage of the ring node's core reset synchronizer takes ``rst_n``
 from outside, with the port's 470 ps budget counted from the mean arrival of
 ``clk`` and a bound of 941 ps in all. It is fed straight from the port's input
 buffer and placed beside it. That path went from -7 ps after the tree to
-+83 ps at sign-off.
++83 ps at sign-off. The top's two reset synchronizers (``rst_n`` into
+``clk``, ``ring_rst_n`` into ``ring_clk``) are moved the same way, before the
+tree is built, so that the tree reaches them where they stand. In run T3 they
+were moved after the tree, and the ``ring_clk`` one stood 170 um from its leaf
+buffer, with 166 ps of clock slew against 60 ps and a shift-mode hold miss of
+14.3 ps at its scan enable in flat timing. The bank still moves its own after
+the tree, as in its routed run R5, whose clock checks pass.
 
 Setup at the slow corner came out 30 to 40 ps worse on the extracted layout
 than on the global route's estimate, so the repair after global routing works
-to a setup margin of 25 ps and a slew margin of 20%.
+to a setup margin of 25 ps and a slew margin of 20% in the bank and 40% at the
+top, where three pins of T3 stood over the limit on the extracted wires. The
+top's ECO stage also swaps the driver of each net over the slew limit to a
+faster threshold voltage (R to L to SL), without moving a cell.
 
 Bank clock figures
 ~~~~~~~~~~~~~~~~~~
