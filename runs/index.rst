@@ -175,6 +175,28 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 62.3%
      - 21,831
      - R5's layout, with the bank testbench, ``m1_mutants.rst``
+   * - I1
+     - top
+     - sign-off, ``--only ir``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - T3's layout, the pads' rows of points as sources: 5.33% VDD, 5.14% VSS, ``i1_ir_sources.rst``
+   * - R7
+     - bank
+     - sign-off run, PASS
+     - +15.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 55.1%
+     - 21,502
+     - the outline of RTL freeze, ``r7_bank_freeze_outline.rst``
    * - B1
      - both
      - port budgets
