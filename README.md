@@ -18,8 +18,10 @@ Figures come from the runs named in each row: R6 (the bank's sign-off run, on
 its layout of run R5, flow of commit `4fee765`), T3 (the top from the clock
 tree to GDS and its whole sign-off run, flow of commits `607f6db` to
 `aa4c3d6`, against the views of bank run R5), V3 (the netlist checks on both
-routed levels) and B1 (the port budgets on T3's global route), all on the RTL
-of commit `009c02b`, the last to change it.
+routed levels), B1 (the port budgets on T3's global route), I1 (sign-off's IR
+check alone on T3's layout, with the sources of commit `81a0418`) and R7 (the
+bank on the freeze outline, a clone of commit `81a0418` with a 25%
+allowance), all on the RTL of commit `009c02b`, the last to change it.
 
 The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R6). The engine is
 **not signed off**: both levels reach GDS, and the top's whole sign-off run
@@ -27,13 +29,23 @@ The bank is **signed off** (`SIGNOFF PASS dde_bank`, run R6). The engine is
 `signoff/pending` with its figure. The
 top's setup misses by 39.9 ps on one path, from `scan_in[45]` to bank 0's scan
 input, in functional mode, where the flow had left the scan inputs
-unrepaired. The static IR drop is 8.6% against 2%, and three data pins and
-three `ring_clk` pins break their slew limits. The top routed without a
-router marker and passes drc, lvs, routing, hold, equivalence and the gate
-simulations. The flow at the head repairs the scan inputs and keeps each
-pair's reset register. Run T4 of the top, on that flow (commit `7b3b193`),
-reached global route at +18.5 ps setup and +11.0 ps hold with no overflow, and
-has not been routed yet, so the head's figures may differ from T3's.
+unrepaired. The static IR drop is 8.6% against 2% with one source point a
+bump, and 5.3% with the bumps' pads as sources (run I1): the worst points are
+the banks' nodes, where the analysis puts each bank's whole current on the
+centre of its M6 supply pins. Three data pins and three `ring_clk` pins break
+their slew limits. The top routed without a router marker and passes drc,
+lvs, routing, hold, equivalence and the gate simulations. The flow at the head
+repairs the scan inputs, keeps each pair's reset register, moves the top's
+reset synchronizers before the clock tree, keeps a 40% slew margin at the
+top's global route and swaps slew-limited drivers in the top's ECO. Run T5 of
+the top on that flow (commit `3e85346`) reached global route at +13.1 ps
+setup and +10.0 ps hold with no overflow; its detailed route was still
+running when these figures were written.
+
+The bank on the outline of RTL freeze (run R7, a 25% allowance on a clone of
+commit `81a0418`, not yet the flow's default) routed at 55.1% utilization
+with no marker and passed its whole sign-off (`SIGNOFF PASS dde_bank`,
++15.1 ps setup, +7.8 ps hold). The top has not been laid out around it.
 
 **RTL freeze** is declared as of commit `009c02b`: the first whole pass of
 both levels called for no change to the RTL. A change to the RTL now needs a
@@ -49,13 +61,13 @@ freeze. The layouts of runs R5 and T3 still use the earlier outline.
 | Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +0.2 ps; flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R6, T3, V3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
-| Utilization of a partition | 56% | **62.3%** in the routed bank; the outline for freeze is derived from it | R5 |
+| Utilization of a partition | 56% | **62.3%** in the routed bank that the top uses; 55.1% in the bank on the freeze outline | R5, R7 |
 | Outline | about 1.5:1 | 298.40 x 447.66 um (1.50), channels between partitions 5.4 um | T3 |
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
 | Scan | at most 350 flops a chain, chains per partition | 158 chains shift on both routed levels, the longest 307 flops | V3 |
 | SLVT share | at most 35% of cells | 0.0% (19 of 220,547 cells) | V3 |
 | Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers; top M2 to M7, 0 markers after 13 passes | R5, T3 |
-| Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV); top **8.62%** on VDD and **8.46%** on VSS (60.3 mV, inside bank 4), with one source point a bump | R6, T3 |
+| Static IR drop | 1% bank, 2% top | bank 0.77% (5.4 mV), 0.47% on the freeze outline; top **8.62%** on VDD and **8.46%** on VSS with one source point a bump, **5.33%** and **5.14%** with the pads as sources (37.3 mV, at bank 2's node) | R6, R7, T3, I1 |
 | Power | | bank 23.7 mW, top 202.1 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R6, T3 |
 | Clock | skew at port registers within the bank's limit | bank insertion 285 ps at SS, port skew 25.0 ps; top `clk` insertion 573.1 ps mean at SS, port registers within -24.5 and +24.7 ps of the mean | R5, T3 |
 | Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,407: 21,831 a routed bank, 64,759 at the routed top | R5, T3 |
@@ -73,8 +85,10 @@ routed netlists.
 
 What is open: the top's sign-off misses (setup on one scan input path, the static IR drop, three data pins and three `ring_clk` pins over their slew limits), flat timing with
 extracted parasitics (the same scan inputs, and shift-mode hold at one scan
-enable), the port budgets, the bank's utilization (62.3% against 56%), and the
-top's next route (run T4) with the fixes in the flow. Each stands in
+enable), the port budgets, the bank's utilization (62.3% against 56% in the
+bank that the top uses; the freeze outline of run R7 is not yet in the flow,
+since the floorplan check's placement floor has to follow it), the supply grid
+(run I1's trials), and the top's route on the head's flow (run T5). Each stands in
 `signoff/pending` or in the records under `runs/`.
 
 ## Layout
