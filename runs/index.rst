@@ -164,6 +164,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 18.4%
      - 65,226
      - flow of commit 7b3b193, with the scan inputs repaired and the pair reset registers kept
+   * - T5
+     - top
+     - GDS
+     - +3.2
+     - 0
+     - +1.9
+     - 0
+     - 7
+     - 18.5%
+     - 65,631
+     - head's flow (commit 3e85346), ``t5_top_route.rst``
    * - R6
      - bank
      - sign-off run, PASS

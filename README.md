@@ -10,7 +10,7 @@ credit link. The design is built in ASAP7 for 1.0625 GHz (941 ps) in two
 levels: the top `dde_top` and the partition `dde_bank`, hardened once and
 placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
-![The top level, routed (run T3)](runs/img/dde_top_routed.png)
+![The top level, routed (run T5)](runs/img/dde_top_routed.png)
 
 ## Status
 
@@ -39,8 +39,10 @@ repairs the scan inputs, keeps each pair's reset register, moves the top's
 reset synchronizers before the clock tree, keeps a 40% slew margin at the
 top's global route and swaps slew-limited drivers in the top's ECO. Run T5 of
 the top on that flow (commit `3e85346`) reached global route at +13.1 ps
-setup and +10.0 ps hold with no overflow; its detailed route was still
-running when these figures were written.
+setup and +10.0 ps hold with no overflow, and GDS after 15 detailed-route
+passes with **7 router markers** left, +3.2 ps setup and +1.9 ps hold in the
+flow's final report and no slew miss (record `runs/t5_top_route.rst`). Its
+whole sign-off run had not ended when these figures were written.
 
 The bank on the outline of RTL freeze (run R7, a 25% allowance on a clone of
 commit `81a0418`, not yet the flow's default) routed at 55.1% utilization
@@ -96,7 +98,7 @@ since the floorplan check's placement floor has to follow it), the supply grid
 | Level | Picture | Record |
 |---|---|---|
 | `dde_bank`, routed (R5) | ![bank](runs/img/dde_bank_routed.png) | `runs/r2_bank_final.rst` |
-| `dde_top`, routed (T3) | ![top](runs/img/dde_top_routed.png) | `runs/t3_top_strays.rst` |
+| `dde_top`, routed (T5) | ![top](runs/img/dde_top_routed.png) | `runs/t5_top_route.rst` |
 
 ## Use
 
