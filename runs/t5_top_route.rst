@@ -70,6 +70,48 @@ gave 168.9 ps on T3's final top), is 92.9 ps; six ``clk`` register pins read
 Sign-off
 --------
 
-The top's whole sign-off run on T5 was started with
-``make signoff-dde_top SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``; its result is
-given below once it has ended.
+``make signoff-dde_top SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on T5, about
+65 minutes, wrote ``runs/signoff.csv``'s ``dde_top`` rows and ended::
+
+    SIGNOFF FAIL dde_top (not signed off): 23 passed; failed: drc, lvs; open: routing, ir, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T3
+     - T5
+   * - slack
+     - open, -39.9 ps on ``scan_in[45]``
+     - pass: setup +3.2 ps at SS, hold +1.9 ps at FF, shift setup +140.6 ps
+   * - electrical
+     - open, 3 pins up to 373.7 ps
+     - pass, worst 287.4 ps at SS against 320
+   * - clocks
+     - open, 166 ps at TT
+     - open, 89.7 ps at TT at ``u_ring_reset_sync.capture_reg/CLK``, 5 of
+       11,441 pins over 60 ps
+   * - ir
+     - open, 8.62% / 8.46%
+     - open, 5.33% / 5.15% (the pads as sources), at bank 2's node
+   * - routing
+     - pass
+     - open, the router's 7 markers
+   * - lvs
+     - pass
+     - fail, one short: VSS to ``clknet_0_u_dix_link.g_entry[12].entry_clk``
+       on M4 at (158.7, 424.4) um, the router's short marker
+   * - drc
+     - pass (270 of 1,350 windows)
+     - fail, 2 M4.S.1 markers at (169.67, 425.28) um, the router's M4 spacing
+       marker (270 of 1,350 windows)
+   * - power
+     - 202.1 mW
+     - 202.2 mW
+
+lvs and drc were not in ``signoff/pending`` when the run started, since the
+router's markers had not been traced to them, so the verdict is FAIL rather
+than OPEN; both are listed now. All three come from the router's markers, which
+the next run must repair on the routed database by a scripted stage (the
+nets' wires destroyed and routed again) before the final stage. The flat
+timing and port-budget checks have not been run on T5.

@@ -42,7 +42,10 @@ the top on that flow (commit `3e85346`) reached global route at +13.1 ps
 setup and +10.0 ps hold with no overflow, and GDS after 15 detailed-route
 passes with **7 router markers** left, +3.2 ps setup and +1.9 ps hold in the
 flow's final report and no slew miss (record `runs/t5_top_route.rst`). Its
-whole sign-off run had not ended when these figures were written.
+whole sign-off run ends `SIGNOFF FAIL dde_top`: slack (+3.2 ps setup,
++1.9 ps hold) and electrical now pass; lvs (one short) and drc (one M4
+spacing) fail on two of the router's seven markers, which also open routing;
+ir (5.33%) and clocks (89.7 ps at the `ring_clk` synchronizer) stay open.
 
 The bank on the outline of RTL freeze (run R7, a 25% allowance on a clone of
 commit `81a0418`, not yet the flow's default) routed at 55.1% utilization
@@ -59,8 +62,8 @@ freeze. The layouts of runs R5 and T3 still use the earlier outline.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps; top **-39.9 ps** on `scan_in[45]` in functional mode, all other 24,352 endpoints met (flow's own report +2.0 ps); flat timing **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R6, T3, V3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +0.2 ps; flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R6, T3, V3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +4.9 ps; top +3.2 ps (T5), **-39.9 ps** in T3 on `scan_in[45]` in functional mode; flat timing (on T3) **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R6, T5, T3, V3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +1.9 ps; top +1.9 ps (T5), +0.2 ps (T3); flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R6, T5, T3, V3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
 | Utilization of a partition | 56% | **62.3%** in the routed bank that the top uses; 55.1% in the bank on the freeze outline | R5, R7 |
