@@ -505,6 +505,11 @@ if {$level eq "dde_top"} {
   }
 }
 
+# the top's registers far from their leaf driver get a leaf buffer of their own
+if {$level eq "dde_top"} {
+  source flow/clock_leaves.tcl
+}
+
 # The bank moves its synchronizer after the tree, as in its routed run R5, whose clock
 # checks pass. At the top, moved there after the tree, the ring_clk synchronizer stood
 # 170 um from its leaf buffer, with 166 ps of clock slew against 60 (run T3), so the top

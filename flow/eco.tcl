@@ -4,7 +4,7 @@ source flow/common.tcl
 # a session of their own (ECO_STEP=extract), and the repair session reads that SPEF.
 # Written from the session that had extracted, the bank's GDS lost the patches: 8,991
 # V1 enclosure markers and two wires missing from the GDS (run R2).
-read_db $stage_dir/5_2_route.odb
+read_db $stage_dir/5_2_fix.odb
 if {$::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $stage_dir/5_3_eco_before.spef

@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
 }
 # SDFHx1 is 0.3645 um2 against 0.2916 for DFFHQNx1
 set scan_area [expr {$flops * 0.0729}]
-# taps, clock tree, repair and hold buffers, corrected from the placed bank
-set growth 0.12
+# Taps, clock tree, repair and hold buffers over the scan netlist. With 12% planned, the
+# routed bank of run R5 grew 24.7% (mostly hold buffers on scan shift paths) and stood at
+# 62.3%; with 25%, run R7 routed at 55.1%. This is the outline of RTL freeze.
+set growth 0.25
 set planned_area [expr {($synth_area + $scan_area) * (1.0 + $growth)}]
 
 # outline

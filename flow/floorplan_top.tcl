@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
     default { dict set area foot [expr {[dict get $area foot] + $cell_area}] }
   }
 }
-set growth 0.12
+# the allowance of the outline for RTL freeze (specification, section RTL freeze), the
+# growth that the routed bank showed over its scan netlist
+set growth 0.25
 set utilization 0.56
 dict for {part value} $area {
   dict set area $part [expr {$value * (1.0 + $growth)}]

@@ -12,7 +12,10 @@ define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+# The top's drop analysis joins the bank's whole current to the centre point of each M6
+# supply pin (run I1), so the pins stand 5.4 um apart, twice as many as at 10.8, to halve
+# the current at each point.
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}

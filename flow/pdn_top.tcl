@@ -7,16 +7,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The drop analysis joins a bank's whole current to the centre point of each of its M6
+# supply pins (run I1), so a VSS and a VDD M7 strap straddle each bank's centre line, at
+# the pitch nearest below 10.8 um that puts a pair on the centre lines of both columns:
+# the points then sit 0.4 um from a V6 array. pdngen puts the VSS strap's centre at the
+# core's edge plus the offset plus a pitch multiple, and the VDD strap's 0.8 um further.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set centres {}
+foreach index {0 1} {
+  set box [[$block findInst u_bank$index] getBBox]
+  lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+lassign $centres west_centre east_centre
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_pairs [expr {int(ceil(($east_centre - $west_centre) / 10.8))}]
+set m7_pitch [expr {($east_centre - $west_centre) / $m7_pairs}]
+set m7_offset [expr {fmod($west_centre - 0.4 - $core_x, $m7_pitch)}]
+puts [format "M7 straps: pitch %.4f um, offset %.4f um, bank centre lines at %.3f and %.3f um" \
+  $m7_pitch $m7_offset $west_centre $east_centre]
+
 # rails and M5/M6 straps as in a bank, M7 straps over the whole die that also land on the
-# banks' M6 supply pins, and an M8/M9 mesh whose M9 straps are the supply pins
+# banks' M6 supply pins, and an M8/M9 mesh whose M9 straps are the supply pins. The mesh
+# is at 10.8 um, since a 21.6 um mesh spread the bumps' current too little: in a scratch
+# trial on run T3's layout the drop at the banks fell from 4.3% to 2.4% with both layers
+# at 10.8 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -32,6 +55,25 @@ pdngen
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# each bank's centre line lies between a VSS and a VDD M7 strap, 0.4 um from each
+foreach centre $centres {
+  foreach net {VSS VDD} side {-1 1} {
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"
+            && abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre - 0.4 * $side) < 0.01} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      error [format "no %s M7 strap 0.4 um %s of the bank centre line at %.3f um" $net \
+        [expr {$side < 0 ? "west" : "east"}] $centre]
+    }
+  }
 }
 
 write_db $stage_dir/3_pdn.odb

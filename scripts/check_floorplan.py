@@ -7,7 +7,12 @@ import tomllib
 import odb
 
 UTILIZATION = 0.56
+# The routed bank must stand between this floor and the specification's 56%.
 UTILIZATION_FLOOR = 0.50
+# The placed bank has not yet grown by the flow's allowance for taps, the clock tree and
+# repair, so at placement its floor is the 56% that the allowance plans for, over one plus
+# the allowance, less this tolerance.
+PLACED_TOLERANCE = 0.03
 BUCKET_CHANNEL_UM = 20.0
 CHANNEL_MAX_UM = 10.0
 SCAN_MAX_LENGTH = 350
@@ -57,7 +62,7 @@ def load(args):
             raise RuntimeError(f"missing {args.def_file}")
         odb.read_def(database.getTech(), args.def_file)
     else:
-        path = os.path.join(args.build, args.level, "4_place.odb")
+        path = os.path.join(args.build, args.level, "6_final.odb" if args.routed else "4_place.odb")
         if not os.path.isfile(path):
             raise RuntimeError(f"missing {path}")
         odb.read_db(database, path)
@@ -79,7 +84,17 @@ def matches(name, patterns):
     return any(re.fullmatch(p.replace("[", r"\[").replace("]", r"\]").replace("*", ".*"), name) for p in patterns)
 
 
-def check_utilization(block, checks, level):
+def planned_growth():
+    """The allowance that flow/floorplan_bank.tcl plans the bank's outline with."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan_bank.tcl")
+    with open(path) as handle:
+        found = re.findall(r"^set growth ([0-9.]+)\s*$", handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"expected one 'set growth' line in {path}, found {len(found)}")
+    return float(found[0])
+
+
+def check_utilization(block, checks, level, routed):
     cells = 0.0
     macros = 0.0
     for inst in block.getInsts():
@@ -96,8 +111,15 @@ def check_utilization(block, checks, level):
     print(f"utilization, cells over core less macros: {cells:.1f} / ({core_area:.1f} - {macros:.1f}) = {100 * spec:.1f}%")
     print(f"utilization, cells and macros over core: ({cells:.1f} + {macros:.1f}) / {core_area:.1f} = {100 * total:.1f}%")
     if level == "dde_bank":
-        checks.expect(UTILIZATION_FLOOR <= spec <= UTILIZATION, "utilization",
-                      f"{100 * spec:.1f}% within {100 * UTILIZATION_FLOOR:.0f}% to {100 * UTILIZATION:.0f}%")
+        if routed:
+            floor = UTILIZATION_FLOOR
+            note = "routed"
+        else:
+            growth = planned_growth()
+            floor = UTILIZATION / (1 + growth) - PLACED_TOLERANCE
+            note = f"placed, floor {100 * UTILIZATION:.0f}% / (1 + {growth:.2f}) - {100 * PLACED_TOLERANCE:.0f} points"
+        checks.expect(floor <= spec <= UTILIZATION, "utilization",
+                      f"{100 * spec:.1f}% within {100 * floor:.1f}% to {100 * UTILIZATION:.0f}% ({note})")
 
 
 def macros_of(block, master_name):
@@ -522,30 +544,38 @@ def check_layers(block, checks, level, guide_file):
     checks.expect(not over, "global route layers", f"{sorted(used)}, at most {routing['top_layer']}")
 
 
+def floorplan_checks(block, checks, level, stage_dir):
+    check_keepouts(block, checks)
+    check_blockages(block, checks, level)
+    if level == "dde_bank":
+        check_pins_bank(block, checks)
+        check_bank_macros(block, checks)
+    else:
+        check_pins_top(block, checks)
+        check_top_macros(block, checks)
+        check_spine_cells(block, checks)
+    check_scan(block, checks, os.path.join(stage_dir, "scan_chains.txt"))
+    check_layers(block, checks, level, os.path.join(stage_dir, "reports", "4_place.guide"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["dde_bank", "dde_top"])
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--routed", action="store_true",
+                        help="check only the utilization, on the routed 6_final.odb")
     args = parser.parse_args()
 
     checks = Checks()
     try:
         block = load(args)
         stage_dir = os.path.join(args.build, args.level)
-        print(f"check_floorplan {args.level}: {args.def_file or os.path.join(stage_dir, '4_place.odb')}")
-        check_utilization(block, checks, args.level)
-        check_keepouts(block, checks)
-        check_blockages(block, checks, args.level)
-        if args.level == "dde_bank":
-            check_pins_bank(block, checks)
-            check_bank_macros(block, checks)
-        else:
-            check_pins_top(block, checks)
-            check_top_macros(block, checks)
-            check_spine_cells(block, checks)
-        check_scan(block, checks, os.path.join(stage_dir, "scan_chains.txt"))
-        check_layers(block, checks, args.level, os.path.join(stage_dir, "reports", "4_place.guide"))
+        stage = "6_final" if args.routed else "4_place"
+        print(f"check_floorplan {args.level}: {args.def_file or os.path.join(stage_dir, stage + '.odb')}")
+        check_utilization(block, checks, args.level, args.routed)
+        if not args.routed:
+            floorplan_checks(block, checks, args.level, stage_dir)
     except Exception as error:  # any unreadable input or crash fails the check
         print(f"FAIL check_floorplan: {type(error).__name__}: {error}")
         checks.failed += 1

@@ -59,6 +59,11 @@ TOP_ROUTE_THREADS ?= 12
 $(BUILD)/dde_top/5_2_route.odb: THREADS = $(TOP_ROUTE_THREADS)
 $(BUILD)/dde_top/5_2_route.odb: STAGE_TIMEOUT = 6h
 
+# The router's markers are repaired in a stage of their own, on the routed database.
+$(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),5_2_fix,flow/route_fix.tcl,\
+  $(BUILD)/$(level)/5_2_route.odb flow/common.tcl)))
+$(BUILD)/dde_top/5_2_fix.odb: THREADS = $(TOP_ROUTE_THREADS)
+
 # The ECO extracts in one session and repairs in a second.
 # eco_stage level,other inputs
 define eco_stage
@@ -72,11 +77,12 @@ endef
 # clock tree, global and detailed route, the ECO on the extracted wires, fill and the final
 # database with its netlist, DEF and SPEF
 $(foreach level,$(LEVELS),$(eval $(call cts_stage,$(level),\
-  $(BUILD)/$(level)/4_place.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
+  $(BUILD)/$(level)/4_place.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)) \
+  $(if $(filter dde_top,$(level)),flow/clock_leaves.tcl))))
 $(foreach level,$(LEVELS),$(eval $(call grt_stage,$(level),\
   $(BUILD)/$(level)/5_cts.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call eco_stage,$(level),\
-  $(BUILD)/$(level)/5_2_route.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
+  $(BUILD)/$(level)/5_2_fix.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call route_stage,$(level),6_final,flow/finish.tcl,\
   $(BUILD)/$(level)/5_3_eco.odb $(call ROUTE_INPUTS,$(level)) $(call TOP_BANK_INPUTS,$(level)))))
 

@@ -25,8 +25,13 @@ signoff-dde_top: $(BUILD)/dde_top/6_final.gds $(BUILD)/dde_bank/6_final.gds $(BA
 verify-routed: $(BUILD)/dde_top/6_final.odb $(BUILD)/dde_bank/6_final.odb
 	$(MAKE) --no-print-directory verify $(ROUTED_VERIFY)
 
+# the floorplan checks at placement, then the routed bank's utilization
 check-floorplan-routed: $(BUILD)/dde_top/6_final.odb $(BUILD)/dde_bank/6_final.odb
-	$(MAKE) --no-print-directory check-floorplan
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	timeout 1800 $(OPENROAD) -python -exit scripts/check_floorplan.py --level dde_bank --build $(BUILD) --routed \
+	  || status=1; \
+	exit $$status
 
 # every step runs, and the last line counts the passed and failed ones
 signoff:
