@@ -28,7 +28,8 @@ proc leaf_buffers {reach slew_limit} {
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found sink_x sink_y
     set distance [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}]
-    set slew [expr {[get_property $pin slew_max] * 1e12}]
+    # in the SDC's unit, ps
+    set slew [get_property $pin slew_max]
     if {$distance <= $reach && $slew <= $slew_limit} {
       continue
     }
@@ -44,5 +45,10 @@ proc leaf_buffers {reach slew_limit} {
   puts "clock leaf buffers: $added added"
 }
 estimate_parasitics -placement
-leaf_buffers 40.0 40.0
+# With 40 um of reach, a scratch trial of this floorplan gave 33 registers, most of them
+# port registers whose estimated slew was about 12 ps; a leaf buffer would only have made
+# their clock later. So the reach is 120 um, and the slew above 40 ps at SS on the
+# placement estimate selects the rest (12 registers in that trial, the ring_clk
+# synchronizer at 164 um and 188 ps among them).
+leaf_buffers 120.0 40.0
 estimate_parasitics -placement
