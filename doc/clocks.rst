@@ -222,6 +222,26 @@ meet the target, the common target of the taps is raised until it can.
 The tree builder builds ``ring_clk`` from its pin at the south-west corner,
 over the top ring node's registers and the eight banks' ``ring_clk`` pins.
 
+Leaf buffers at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register's clock pin to a 60 ps slew at TT. In run T5 the
+``ring_clk`` reset synchronizer read 89.7 ps there, and four ``clk``
+registers more than 60 ps: the tree builder had hung them on leaf nets whose
+driver stood far away (164 um for the synchronizer in a scratch trial of the
+freeze floorplan). After the macro clock pins are hung, and before timing
+repair, ``flow/clock_leaves.tcl`` gives each of the top's registers whose
+clock pin stands more than 120 um from its leaf driver, or whose clock slew
+reads more than 40 ps at SS on the placement estimate, a BUFx4 of its own
+beside it, fed from the same leaf net. The long wire then ends on the
+buffer's input, which the limit does not cover, and the register sees the
+buffer's edge. The buffer makes that register's clock later by its delay;
+timing repair follows. In the scratch trial (the freeze floorplan against the
+placed bank's views) 12 registers were selected: the synchronizer, four
+``match_data`` output registers, one ``ring_out_data`` register and six spine
+pair registers. A reach of 40 um had selected 33, most of them port registers
+whose slew read about 12 ps, and was not kept.
+
 Top clock figures
 ~~~~~~~~~~~~~~~~~
 

@@ -36,8 +36,9 @@ The floorplan stage sizes the core from the synthesized netlist:
 The term :math:`n_\mathrm{flop} \cdot 0.0729` is the scan swap, since an SDFHx1
 is 0.3645 um2 against 0.2916 um2 for a DFFHQNx1. The allowance :math:`g` covers
 the taps, the port and repair buffers, the clock tree and the hold buffers. It
-is set at 12%. Run P5 measured 3.2% of it at placement, which leaves about nine
-points of the allowance for the clock tree and hold repair.
+was 12% up to run R7 and is 25% from run R8 on, the growth that the routed
+bank of run R5 showed (see `Outline for RTL freeze`_). Run P5 measured 3.2% of
+it at placement; the clock tree and hold repair take the rest.
 
 The core height is fixed at 342 rows (92.34 um) and the width follows from the
 area. The height is the SRAM column (84 um) with 4.2 um of rows above and below
@@ -142,8 +143,9 @@ Power grid
      - 0.12 um straps, VDD and VSS 0.192 um apart, 5.4 um pitch
      - Reach the rails and the SRAMs' M4 supply bars, three pairs over each SRAM
    * - M6
-     - 0.288 um straps, 10.8 um pitch
-     - The bank's supply pins
+     - 0.288 um straps, VDD and VSS 0.096 um apart, 5.4 um pitch (10.8 um up to
+       run R7)
+     - The bank's supply pins, 17 for each rail
 
 The static drop is 3% of the supply, divided as 1% inside a bank and 2% at the
 top, since the two add. At 0.7 V the bank has 7 mV. Its power is taken as
@@ -157,6 +159,12 @@ supply (*estimate*), which leaves room for the vias and for a logic power above
 the estimate. The M5 pitch is set by the SRAMs, which need several straps across
 their 16.72 um width, rather than by the drop.
 
+The M6 pitch is set by the top's drop analysis, not by the bank's own drop.
+That analysis joins the bank's whole current to the centre point of each of
+its M6 supply pins (run I1), so twice as many pins halve the current at each
+point; in a scratch analysis of the new floorplan the worst bank node of the
+top fell by about a third with the pins alone (see the top's `Power grid`_).
+
 Signals route on M2 to M6 and the clock on M4 to M6. The top has M7 above the
 bank.
 
@@ -169,8 +177,8 @@ Die outline
 The top's cells are counted in three parts from the netlist: the spine pair
 registers (cells under ``u_spine_pair<p>``), the DRAM link FIFO (``u_dix_link``)
 and the rest, which is the front end, the merge unit, the registers and the top
-ring node, for which the foot band is sized. Each part gets the scan swap and the 12%
-allowance, as in the bank. The floorplan stage then solves for the die:
+ring node, for which the foot band is sized. Each part gets the scan swap and the
+allowance, as in the bank (12% up to run T5, 25% from run T6 on). The floorplan stage then solves for the die:
 
 * The foot band is as tall as the foot's planned area at 56% needs over the
   width of the core.
@@ -308,11 +316,30 @@ Power grid
      - As in the bank
      - The top's own cells
    * - M7
-     - 0.544 um straps, 10.8 um pitch, over the whole die
+     - 0.544 um straps, VSS and VDD 0.256 um apart, over the whole die, at the
+       pitch that puts a pair astride each bank's centre line (10.242 um on the
+       freeze outline; 10.8 um up to run T5)
      - Land on the banks' M6 supply pins
    * - M8, M9
-     - 1.6 um straps, 21.6 um pitch
+     - 1.6 um straps, 10.8 um pitch (21.6 um up to run T5)
      - Mesh; the M9 straps are the top's supply pins
+
+The drop analysis puts each bank's whole current on the centre point of each
+of the bank's M6 supply pins (run I1), all on the bank's centre line. In run T5
+the nearest V6 arrays stood 4.6 and 6.2 um away along a 0.288 um pin, and the
+worst points of the die were these. ``flow/pdn_top.tcl`` therefore sets the
+M7 pitch to the distance between the two columns' centre lines over the
+smallest whole number of pitches no wider than 10.8 um, and the offset so
+that a VSS strap stands 0.4 um west and a VDD strap 0.4 um east of every
+centre line; it stops if pdngen put them elsewhere. The denser M8 and M9 mesh
+spreads each bank's current over more straps on its way to the bumps.
+
+Scratch analyses chose this grid. They are not sign-off figures and their
+script is not in the repository: OpenROAD's ``analyze_power_grid`` on the top's
+power grid stage of the freeze floorplan, VDD only, each bank at 23.7 mW, the
+top's own cells left out, and the pads' rows of points as sources. The worst
+bank node read 3.36% with the grid of run T5 and 1.46% with this one, both
+with the bank's M6 pins at 5.4 um.
 
 The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and the V8
 arrays a cut pitch of 0.114 um, since the default arrays break the deck's cut
@@ -327,8 +354,8 @@ The chip feeds the engine through flip-chip bumps of 50 um pitch in both
 axes, VDD and VSS alternating in a checkerboard and centred on the die, which
 gives 6 by 9 bumps, 27 for each rail, and takes 14 mA for each bump. A bump's
 pad is 25 um square and lands on every M9 strap of its rail that crosses it,
-over the whole 25 um that the pad covers; that is one strap for most pads,
-since a rail's straps stand 21.6 um apart. Sign-off takes a supply source as a
+over the whole 25 um that the pad covers; that is two or three straps for
+each pad, since a rail's straps stand 10.8 um apart. Sign-off takes a supply source as a
 square of the strap's width around a point, so each pad is written as a row of
 points 1.6 um apart along each such strap (15 or 16 a strap). Run T3 was
 checked with one point a pad, at the pad's centre line, which puts a bump's
@@ -491,20 +518,23 @@ The outline for RTL freeze therefore takes 25%:
      - Top
    * - Planned cell area
      - (2,333.6 + 315.4) x 1.25 = 3,311.2 um2
-     - foot band 6,774.2 x 1.25 = 8,467.7 um2
+     - foot band 6,768.3 x 1.25 = 8,460.4 um2
    * - Core
      - 3,311.2 / 0.56 + 4,213 = 10,125.9 um2, 109.728 x 92.340 um
-     - 
+     - 299.268 x 450.090 um
    * - Die
      - 111.888 x 94.500 um, 10,573 um2
-     - 301.644 x 452.520 um (1.50), 136,500 um2
+     - 301.428 x 452.250 um (1.50), 136,321 um2
    * - Foot band, spine
      - 
-     - 50.76 um, 75.708 um
+     - 50.49 um, 75.492 um
 
 The top's die follows from the bank's width, the foot band at 56% of its
 planned area, and the 1.5:1 aspect ratio, by the loop in
-``flow/floorplan_top.tcl``. The layouts of runs R5 and T1 still use the
+``flow/floorplan_top.tcl``; the figures are those that the floorplan stages
+of runs R8 and T6 printed, the first runs on this outline. An earlier hand
+derivation of the same loop from an older synthesis of the top (a foot band
+of 6,774.2 um2) gave 301.644 x 452.520 um. Runs up to R7 and T5 used the
 outline with 12% (bank die 105.192 x 94.500 um, top die 298.404 x 447.660
 um). RTL freeze is declared with this outline (*Celesta-DDE engine
 specification*, section RTL freeze).
@@ -517,8 +547,12 @@ Python on each level's ``4_place.odb`` (or on a DEF given with ``--def``). It
 prints both utilization formulas and fails on any of these, or on a missing or
 unreadable file, an unparsed line or a crash:
 
-* Bank utilization by the specification's formula outside 50% to 56% at
-  placement.
+* Bank utilization by the specification's formula outside its range at
+  placement: at most 56%, and at least 56% over one plus the floorplan's
+  allowance (read from ``flow/floorplan_bank.tcl``), less three points, since
+  the placed bank has not yet grown by the allowance; 41.8% to 56% with 25%.
+  With ``--routed`` the script reads the bank's ``6_final.odb`` and checks
+  only its utilization, between 50% and 56% (``make check-floorplan-routed``).
 * A cell inside a macro halo, or no keep-out across the bucket channel's mouths.
 * A bank signal pin off the east edge, or a top pin off its edge (table above).
 * A bucket SRAM pair that does not face across exactly 20 um, descriptor SRAMs

@@ -394,11 +394,12 @@ for RTL freeze):
      - 109.728 x 92.340 um, 10,125.9 um2
      - 111.888 x 94.500 um, 10,573 um2
    * - ``dde_top``
-     - eight banks, foot band cells 6,774.2 x 1.25 = 8,467.7 um2 over 0.56,
+     - eight banks, foot band cells 6,768.3 x 1.25 = 8,460.4 um2 over 0.56,
        and an aspect ratio of 1.5
-     - 
-     - 301.644 x 452.520 um, 136,500 um2
+     - 299.268 x 450.090 um
+     - 301.428 x 452.250 um, 136,321 um2
 
-The layouts of runs R6 and T3 still use the earlier outline with a 12%
-allowance (bank die 105.192 x 94.500 um, top die 298.404 x 447.660 um), in
-which the routed bank reached 62.3%.
+The flow plans both levels with this allowance from runs R8 and T6 on, and the
+figures are those that their floorplan stages printed. Runs up to R7 and T5
+used the earlier outline with a 12% allowance (bank die 105.192 x 94.500 um,
+top die 298.404 x 447.660 um), in which the routed bank reached 62.3%.

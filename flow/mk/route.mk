@@ -52,10 +52,10 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs | $(call BANK_ROUTED
 endef
 
 # The top's detailed route is the longest stage: four hours at 8 threads in run T2, whose
-# first four passes kept 7.2 of the 8 threads busy. It runs at 12 threads, pinned here so
-# that its result repeats, and leaves three cores to other work. Its 15 passes may outlast
-# the four hours that a stage is otherwise allowed.
-TOP_ROUTE_THREADS ?= 12
+# first four passes kept 7.2 of the 8 threads busy. It runs at 14 threads (12 up to run
+# T5), pinned here so that its result repeats, and leaves one core to other work. Its 15
+# passes may outlast the four hours that a stage is otherwise allowed.
+TOP_ROUTE_THREADS ?= 14
 $(BUILD)/dde_top/5_2_route.odb: THREADS = $(TOP_ROUTE_THREADS)
 $(BUILD)/dde_top/5_2_route.odb: STAGE_TIMEOUT = 6h
 
