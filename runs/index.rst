@@ -208,6 +208,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 55.1%
      - 21,502
      - the outline of RTL freeze, ``r7_bank_freeze_outline.rst``
+   * - R8
+     - bank
+     - sign-off run, PASS
+     - +15.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 55.1%
+     - 21,499
+     - the freeze outline in the flow, 17 M6 pins a rail, ``r8_bank_freeze.rst``
    * - B1
      - both
      - port budgets
