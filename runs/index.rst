@@ -175,6 +175,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 18.5%
      - 65,631
      - head's flow (commit 3e85346), ``t5_top_route.rst``
+   * - T6
+     - top
+     - detailed route (running)
+     - +2.2
+     - 0
+     - +10.6
+     - 0
+     - 
+     - 19.4%
+     - 65,275
+     - the freeze outline, new grid, leaf clock buffers, ``t6_top_freeze.rst``
    * - R6
      - bank
      - sign-off run, PASS

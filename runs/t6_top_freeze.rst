@@ -1,0 +1,71 @@
+Run T6: the top on the freeze outline
+=====================================
+
+What was run
+------------
+
+``make gds-dde_top`` on a new machine with an empty ``build/``, after bank run
+R8 (``runs/r8_bank_freeze.rst``), whose routed views it reads. Flow of
+commits ``3494477`` to ``46b67b7``. Every top stage ran at 14 threads: the
+pinned thread count of the detailed route is a target-specific variable in
+``flow/mk/route.mk``, which make passes on to the stages that it builds on
+the way. This record holds what had run when it was written; the stages after
+detailed routing and the whole sign-off run of this layout have not been made
+yet, so the last sign-off run of the top is still T5's.
+
+Changes against T5
+------------------
+
+- the outline of RTL freeze: die 301.428 x 452.250 um, foot band 50.49 um,
+  spine 75.492 um, banks of 111.888 x 94.500 um (floorplan log);
+- the bank's M6 supply pins at 5.4 um (17 a rail), from R8;
+- the top's M7 straps at 10.410 um pitch and 3.494 um offset, a VSS and a VDD
+  strap 0.4 um either side of every bank's centre line (57.024 and
+  244.404 um), checked by the power grid stage; M8 and M9 at 10.8 um;
+  ``signoff/dde_top.power.toml`` written again from this grid (945 points
+  for each rail);
+- leaf clock buffers (``flow/clock_leaves.tcl``): 7 registers, the
+  ``ring_clk`` synchronizer among them at 151.9 um from its leaf driver and
+  162.0 ps of estimated slew at SS;
+- a stage after detailed routing that reroutes the nets at the router's
+  markers (``flow/route_fix.tcl``).
+
+Figures so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Other
+   * - placement (``4_place.rpt``)
+     - -21.0 ps (ideal clocks)
+     - +10.8 ps
+     - 56,009 cells, 16.9% of the core less the banks, 552 s
+   * - clock tree (``5_cts.rpt``)
+     - +6.2 ps
+     - +4.9 ps
+     - 61,481 cells; bank insertion delay 217.2 ps from R8's slow view; taps
+       delayed by 1 to 6 BUFx4 of 28.3 ps; 1,863 s
+   * - global route (``5_1_grt.rpt``)
+     - +2.2 ps
+     - +10.6 ps
+     - 65,275 cells, 0 overflow (M3 at 31.6% the fullest layer), no slew,
+       capacitance or fanout miss; 3,419 s
+   * - detailed route
+     - 
+     - 
+     - 37,442 markers after the first pass, 12,221 after the second and
+       11,415 after the third, at about 18 to 30 minutes a pass
+
+Scratch drop analyses of this layout (not sign-off figures; OpenROAD's
+``analyze_power_grid``, VDD, the pads' points as sources): with each bank at
+23.6 mW and the top's cells left out, the worst bank node read 1.55%
+(10.9 mV) on the power grid stage's database. With the top's cells added at
+the timer's default activity on the global route database (65.2 mW for the
+top's own cells, about five times what sign-off's workload gave the top's
+cells in T5), the worst point was a foot-band cell at (139.7, 31.1) um with
+5.61%, and the banks' nodes stayed at 1.55%. Which of the two binds at
+sign-off's workload is not known until its ir check runs.
