@@ -177,12 +177,12 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - head's flow (commit 3e85346), ``t5_top_route.rst``
    * - T6
      - top
-     - detailed route (running)
-     - +2.2
+     - GDS
+     - +5.3
      - 0
-     - +10.6
+     - +5.7
      - 0
-     - 
+     - 0
      - 19.4%
      - 65,275
      - the freeze outline, new grid, leaf clock buffers, ``t6_top_freeze.rst``

@@ -6,12 +6,11 @@ What was run
 
 ``make gds-dde_top`` on a new machine with an empty ``build/``, after bank run
 R8 (``runs/r8_bank_freeze.rst``), whose routed views it reads. Flow of
-commits ``3494477`` to ``46b67b7``. Every top stage ran at 14 threads: the
-pinned thread count of the detailed route is a target-specific variable in
-``flow/mk/route.mk``, which make passes on to the stages that it builds on
-the way. This record holds what had run when it was written; the stages after
-detailed routing and the whole sign-off run of this layout have not been made
-yet, so the last sign-off run of the top is still T5's.
+commits ``3494477`` to ``46b67b7``. Every top stage up to the detailed route
+and the marker repair ran at 14 threads: the pinned thread count of the
+detailed route is a target-specific variable in ``flow/mk/route.mk``, which
+make passes on to the stages that it builds on the way; the ECO and the final
+stage ran at the flow's eight. The whole run took from 23:23 to 03:56.
 
 Changes against T5
 ------------------
@@ -54,11 +53,59 @@ Figures so far
      - +10.6 ps
      - 65,275 cells, 0 overflow (M3 at 31.6% the fullest layer), no slew,
        capacitance or fanout miss; 3,419 s
-   * - detailed route
+   * - detailed route (``5_2_route.rpt``)
      - 
      - 
-     - 37,442 markers after the first pass, 12,221 after the second and
-       11,415 after the third, at about 18 to 30 minutes a pass
+     - 0 markers after 15 passes (37,442 after the first, 11,415 after the
+       third, 83 after the eleventh, 58 after the fourteenth); 10,022 s
+   * - marker repair (``5_2_fix.rpt``)
+     - 
+     - 
+     - nothing to repair, so the stage's reroute has not yet run on real
+       markers
+   * - ECO on the extracted wires (``5_3_eco.rpt``)
+     - -24.5 ps before, +5.3 ps after threshold-voltage swaps
+     - +5.7 ps
+     - no slew miss, no cell moved, no new wire
+   * - final (``6_final.rpt``)
+     - +5.3 ps
+     - +5.7 ps
+     - 65,275 cells, 19.4% of the core less the banks
+
+Clock figures of the final stage (``6_clock.rpt``, extracted wires, SDC
+drivers and derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Mean insertion
+     - Range
+     - Port registers from the mean
+   * - ``clk`` SS
+     - 11,357
+     - 602.2 ps
+     - 558.9 to 652.7 ps
+     - -29.4 to +50.5 ps (490)
+   * - ``clk`` FF
+     - 11,357
+     - 369.6 ps
+     - 341.7 to 406.0 ps
+     - -15.7 to +36.3 ps
+   * - ``ring_clk`` SS
+     - 84
+     - 453.7 ps
+     - 446.4 to 506.4 ps
+     - -6.8 to +52.7 ps (33)
+
+Register clock slew at SS on the ECO's extracted wires, read in a scratch
+OpenSTA session (not a sign-off figure; sign-off judges 60 ps at TT): at most
+49.0 ps, at ``u_spine_pair3.g_side[1].return_valid_reg/CLK``, over 11,441
+register clock pins. T5's synchronizer, now behind its own leaf buffer, is not
+among the fifteen worst. The banks' own clock pins read up to 363.5 ps
+(``u_bank6/ring_clk``) and 96.4 ps (``u_bank3/clk``) in the same session;
+those pins are the bank views' inputs, not registers.
 
 Scratch drop analyses of this layout (not sign-off figures; OpenROAD's
 ``analyze_power_grid``, VDD, the pads' points as sources): with each bank at

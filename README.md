@@ -10,7 +10,7 @@ credit link. The design is built in ASAP7 for 1.0625 GHz (941 ps) in two
 levels: the top `dde_top` and the partition `dde_bank`, hardened once and
 placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
-![The top level, routed (run T5)](runs/img/dde_top_routed.png)
+![The top level, routed (run T6)](runs/img/dde_top_routed.png)
 
 ## Status
 
@@ -38,9 +38,11 @@ M7 straps stand astride every bank's centre line and its M8/M9 mesh is at
 1.55% on T6's grid against 3.36% with T5's); registers far from their clock
 leaf get a leaf buffer of their own; and a stage after detailed routing
 reroutes the nets at the router's markers. Run T6 of the top on that flow
-reached global route at +2.2 ps setup and +10.6 ps hold with no overflow
-(65,275 cells) and is in detailed routing; its sign-off run has not been
-made.
+reached GDS: global route at +2.2 ps setup and +10.6 ps hold with no
+overflow, **0 router markers** after 15 detailed-route passes, and +5.3 ps
+setup and +5.7 ps hold on the extracted wires after threshold-voltage swaps
+(65,275 cells, `runs/t6_top_freeze.rst`). Its whole sign-off run was started
+from commit `368c46c` and is recorded there when it ends.
 
 **RTL freeze** is declared as of commit `009c02b`: the first whole pass of
 both levels called for no change to the RTL. A change to the RTL now needs a
@@ -52,8 +54,8 @@ RTL freeze; runs R8 and T6 are laid out on them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +3.2 ps (T5), +2.2 ps at global route (T6), **-39.9 ps** in T3 on `scan_in[45]` in functional mode; flat timing (on T3) **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T5, T6, T3, V3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +1.9 ps (T5), +0.2 ps (T3); flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T5, T3, V3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +5.3 ps in the flow (T6), +3.2 ps at sign-off (T5), **-39.9 ps** in T3 on `scan_in[45]` in functional mode; flat timing (on T3) **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T5, T6, T3, V3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +5.7 ps in the flow (T6), +1.9 ps at sign-off (T5), +0.2 ps (T3); flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T6, T5, T3, V3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
 | Utilization of a partition | 56% | 55.1% in the routed bank of R8, which the top of T6 uses (62.3% in R5, which T5 used) | R8, R5 |
@@ -61,7 +63,7 @@ RTL freeze; runs R8 and T6 are laid out on them.
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
 | Scan | at most 350 flops a chain, chains per partition | 158 chains shift on both routed levels, the longest 307 flops | V3 |
 | SLVT share | at most 35% of cells | 0.0% (19 of 220,547 cells) | V3 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 13 passes | R8, T3 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 15 passes (T6) | R8, T6 |
 | Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top **8.62%** on VDD and **8.46%** on VSS with one source point a bump, **5.33%** and **5.14%** with the pads as sources (37.3 mV, at bank 2's node) | R8, T3, I1 |
 | Power | | bank 23.6 mW, top 202.1 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T3 |
 | Clock | skew at port registers within the bank's limit | bank insertion 301.4 ps at SS, port skew 35.0 ps; top `clk` insertion 573.1 ps mean at SS, port registers within -24.5 and +24.7 ps of the mean | R8, T3 |
@@ -88,7 +90,7 @@ in `signoff/pending` with its figure or in the records under `runs/`.
 | Level | Picture | Record |
 |---|---|---|
 | `dde_bank`, routed (R8) | ![bank](runs/img/dde_bank_routed.png) | `runs/r8_bank_freeze.rst` |
-| `dde_top`, routed (T5) | ![top](runs/img/dde_top_routed.png) | `runs/t5_top_route.rst` |
+| `dde_top`, routed (T6) | ![top](runs/img/dde_top_routed.png) | `runs/t6_top_freeze.rst` |
 
 ## Use
 
