@@ -177,7 +177,7 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - head's flow (commit 3e85346), ``t5_top_route.rst``
    * - T6
      - top
-     - GDS
+     - sign-off run, FAIL (slack, clocks)
      - +5.3
      - 0
      - +5.7

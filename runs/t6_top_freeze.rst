@@ -116,3 +116,29 @@ top's own cells, about five times what sign-off's workload gave the top's
 cells in T5), the worst point was a foot-band cell at (139.7, 31.1) um with
 5.61%, and the banks' nodes stayed at 1.55%. Which of the two binds at
 sign-off's workload is not known until its ir check runs.
+
+Sign-off
+--------
+
+``make signoff-dde_top SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` from commit
+``368c46c`` (03:57 to 04:42), with the top's rows of T5 taken out of
+``signoff/pending``, ended::
+
+    SIGNOFF FAIL dde_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are the top's rows of ``runs/signoff.csv``. Now passing, against
+T5: routing, lvs and drc (the deck ran on 286 of 1,426 windows), ir (both
+rails within 2%; the check printed the 945 points of each rail as sources)
+and register clock slew. Failed::
+
+    fail output_setup/func/SS: -0.008812 ns (at least 0), u_dix_link.dix_data[62]_reg/QN to dix_data[62]; 1 of 330 endpoints miss
+    fail hold/func/FF: -0.001038 ns (at least 0), dix_credit to u_dix_link.credit_pulse_reg/D; 1 of 24360 endpoints miss
+    fail hold/shift/FF: -0.001038 ns (at least 0), dix_credit to u_dix_link.credit_pulse_reg/D; 1 of 24360 endpoints miss
+    fail port_skew/func/SS/clk: 0.05048 ns (at most 0.04705), u_merge.g_half[0].g_row[6].issued_reg/CLK at 0.6527, mean 0.6022; 1 of 559 port registers over
+
+The port skew miss comes from the leaf clock buffers: ``issued_reg`` of
+row 6 is a port register that the clock tree stage gave its own buffer for
+40.8 ps of estimated slew, and the buffer's delay put its clock 50.5 ps after
+the mean. The slack misses are port paths that the flow's ECO, which reads
+its register paths at +5.3 ps and +5.7 ps, does not repair on the routed top.
+All four are in ``signoff/pending``. Power: 201.7 mW with the eight banks.

@@ -25,24 +25,22 @@ flow of commits `3494477` to `46b67b7`, against R8's views), T3, V3, B1 and I1
 The bank is **signed off**: run R8 ends `SIGNOFF PASS dde_bank` (27 checks,
 +15.5 ps setup, +7.2 ps hold, 0.37% IR drop) at 55.1% utilization on the
 outline of RTL freeze (`runs/r8_bank_freeze.rst`). The engine is **not
-signed off**. The last whole sign-off run of the top, on run T5, ends
-`SIGNOFF FAIL dde_top`: slack (+3.2 ps setup, +1.9 ps hold) and electrical
-pass; lvs (one short) and drc (one M4 spacing) fail on two of the router's
-seven markers, which also open routing; ir (5.33%) and clocks (89.7 ps at the
-`ring_clk` synchronizer) are open (`runs/t5_top_route.rst`).
+signed off**. Run T6, the top on the freeze outline against R8's views,
+reached GDS with **0 router markers** after 15 detailed-route passes, and its
+whole sign-off run (commit `368c46c`) ends `SIGNOFF FAIL dde_top`: 27 checks
+pass, among them routing, lvs, drc, ir and electrical, which failed or were
+open in T5; two fail, each by one endpoint. **slack**: output setup -8.8 ps
+from `u_dix_link.dix_data[62]_reg` to its port, and hold -1.0 ps from the
+input `dix_credit` to `u_dix_link.credit_pulse_reg`. **clocks**: port skew
+50.5 ps against 47.05 ps at a port register that the new leaf clock buffers
+made late. Both are in `signoff/pending` (`runs/t6_top_freeze.rst`).
 
-The flow at the head answers each of T5's misses: both levels plan with the
-25% allowance of RTL freeze; the bank has twice the M6 supply pins; the top's
-M7 straps stand astride every bank's centre line and its M8/M9 mesh is at
-10.8 um (a scratch analysis of the bank nodes, not a sign-off figure, read
-1.55% on T6's grid against 3.36% with T5's); registers far from their clock
-leaf get a leaf buffer of their own; and a stage after detailed routing
-reroutes the nets at the router's markers. Run T6 of the top on that flow
-reached GDS: global route at +2.2 ps setup and +10.6 ps hold with no
-overflow, **0 router markers** after 15 detailed-route passes, and +5.3 ps
-setup and +5.7 ps hold on the extracted wires after threshold-voltage swaps
-(65,275 cells, `runs/t6_top_freeze.rst`). Its whole sign-off run was started
-from commit `368c46c` and is recorded there when it ends.
+The flow at the head answers T5's misses: both levels plan with the 25%
+allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
+straps stand astride every bank's centre line and its M8/M9 mesh is at
+10.8 um; registers far from their clock leaf get a leaf buffer of their own;
+and a stage after detailed routing reroutes the nets at the router's markers
+(it had none to repair in R8 or T6).
 
 **RTL freeze** is declared as of commit `009c02b`: the first whole pass of
 both levels called for no change to the RTL. A change to the RTL now needs a
@@ -54,8 +52,8 @@ RTL freeze; runs R8 and T6 are laid out on them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +5.3 ps in the flow (T6), +3.2 ps at sign-off (T5), **-39.9 ps** in T3 on `scan_in[45]` in functional mode; flat timing (on T3) **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T5, T6, T3, V3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +5.7 ps in the flow (T6), +1.9 ps at sign-off (T5), +0.2 ps (T3); flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T6, T5, T3, V3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top **-8.8 ps** at sign-off on one output path, `dix_data[62]` (T6, +5.3 ps over the flow's register paths), +3.2 ps in T5, **-39.9 ps** in T3 on `scan_in[45]` in functional mode; flat timing (on T3) **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T5, T6, T3, V3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top **-1.0 ps** at sign-off from the input `dix_credit` (T6, +5.7 ps in the flow), +1.9 ps in T5, +0.2 ps (T3); flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T6, T5, T3, V3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
 | Utilization of a partition | 56% | 55.1% in the routed bank of R8, which the top of T6 uses (62.3% in R5, which T5 used) | R8, R5 |
@@ -64,26 +62,28 @@ RTL freeze; runs R8 and T6 are laid out on them.
 | Scan | at most 350 flops a chain, chains per partition | 158 chains shift on both routed levels, the longest 307 flops | V3 |
 | SLVT share | at most 35% of cells | 0.0% (19 of 220,547 cells) | V3 |
 | Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 15 passes (T6) | R8, T6 |
-| Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top **8.62%** on VDD and **8.46%** on VSS with one source point a bump, **5.33%** and **5.14%** with the pads as sources (37.3 mV, at bank 2's node) | R8, T3, I1 |
-| Power | | bank 23.6 mW, top 202.1 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T3 |
-| Clock | skew at port registers within the bank's limit | bank insertion 301.4 ps at SS, port skew 35.0 ps; top `clk` insertion 573.1 ps mean at SS, port registers within -24.5 and +24.7 ps of the mean | R8, T3 |
-| Cells | about 186,000 (21,000 a bank, 18,000 top) | 239,407: 21,831 a routed bank, 64,759 at the routed top | R5, T3 |
+| Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top within 2% on both rails at sign-off with the pads' 945 points a rail as sources (T6), from 5.33% in T5 | R8, T6 |
+| Power | | bank 23.6 mW, top 201.7 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T6 |
+| Clock | skew at port registers within the bank's limit | bank insertion 301.4 ps at SS, port skew 35.0 ps; top `clk` insertion 602.2 ps mean at SS, port registers -29.4 to +50.5 ps from the mean, sign-off's port skew **50.5 ps** against 47.05 at one register; register clock slew passes | R8, T6 |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 237,267: 21,499 a routed bank, 65,275 at the routed top | R8, T6 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100% and 95% with the bank testbench, 96.7% and 95% with the top-level bench alone | testbench, R8 |
 | Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% | testbench, R8 |
 | Port budgets in the placed contexts | the budgets of the port budget document | **14 figures miss** on the top at global route, **22** on the routed top | B1, V3 |
 
 What is closed: the specification and interface, the reference model, two
 protocol models, the full RTL, the self-checking testbenches of the top and
-the bank, constraints for both modes at both levels, synthesis, and the bank
-from floorplan to GDS on the freeze outline, with its views and its whole
-sign-off run, which passes (R8). The top has reached GDS and a whole sign-off
-run on the earlier outline (T5), and the latency, four-state, scan shift and
-SLVT checks passed on the routed netlists of T3 (V3).
+the bank, constraints for both modes at both levels, synthesis, the bank from
+floorplan to GDS on the freeze outline with its views and its whole sign-off
+run, which passes (R8), and the top on the same outline from floorplan to
+GDS without a router marker, with its whole sign-off run (T6). The latency,
+four-state, scan shift and SLVT checks passed on the routed netlists of T3
+(V3).
 
-What is open: the top on the freeze outline to GDS and its whole sign-off run
-(T6), with it the checks that T5 failed (routing, lvs, drc, ir, clocks), flat
-timing with extracted parasitics and the port budgets on the routed top, each
-in `signoff/pending` with its figure or in the records under `runs/`.
+What is open: the top's two sign-off misses (one output setup path, one
+input hold path and one port register's clock skew, run T6), flat timing with
+extracted parasitics and the port budgets, whose last figures come from T3
+(V3) and were not rerun on T6, and the netlist checks on T6's netlists. Each
+stands in `signoff/pending` or in the records under `runs/`.
 
 ## Layout
 
