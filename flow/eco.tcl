@@ -10,6 +10,13 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $stage_dir/5_3_eco_before.spef
   exit
 }
+# Extracted parasitics first, then the SDC: its port budgets count from the mean clock
+# arrival at the registers, taken when it is read. With the SDC first (up to run T6) the
+# top's port paths counted from a register 41 ps later than sign-off's at SS, and the
+# stage read +31.9 ps at the output dix_data[62] where sign-off read -8.8 ps.
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/5_3_eco_before.spef
+}
 set ::clock_tree_built 1
 read_constraints
 dont_use_cells
@@ -18,11 +25,6 @@ set reports $stage_dir/reports
 # The top's scan inputs cross the die to the banks, so the top repairs their setup in
 # functional mode, where sign-off times them too.
 set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
-
-# extracted parasitics, as the final stage reads them
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/5_3_eco_before.spef
-}
 
 proc slack_summary {} {
   set lines {}
@@ -70,6 +72,27 @@ proc slew_violators {} {
   close $fh
   return [lsort -unique $pins]
 }
+
+# Swaps a cell one flavour faster (R to L, L to SL) or slower, where the other flavour has
+# the same footprint; returns the new master's name, or "" where there is none.
+proc swap_flavour {inst direction} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem[lindex $order $index]]
+  if {$other eq "NULL" || [$other getWidth] != [[$inst getMaster] getWidth]} {
+    return ""
+  }
+  $inst swapMaster $other
+  return [$other getName]
+}
+
 if {$level eq "dde_top"} {
   for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]
@@ -86,16 +109,12 @@ if {$level eq "dde_top"} {
           continue
         }
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+        set faster [swap_flavour $inst faster]
+        if {$faster eq ""} {
           continue
         }
-        set faster [[ord::get_db] findMaster $stem[dict get {R L L SL} $flavour]]
-        if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
-          continue
-        }
-        $inst swapMaster $faster
         dict set swapped [$inst getName] 1
-        puts $fh "slew round $round: [$inst getName] $master to [$faster getName], for $name"
+        puts $fh "slew round $round: [$inst getName] $master to $faster, for $name"
       }
     }
     if {![dict size $swapped]} {
@@ -104,6 +123,152 @@ if {$level eq "dde_top"} {
   }
   set left [slew_violators]
   puts $fh "slew: [llength $left] pins over the limit after the swaps[expr {[llength $left] ? ": $left" : ""}]"
+}
+
+# The top's port registers by threshold-voltage swaps of the clock buffer that drives
+# each outlier's clock pin. The Design specification's clock tree asks every register on
+# a port path to take its clock within 5% of the period of the mean arrival at all the
+# registers of its clock, at every corner. In run T6 one port register came 50.5 ps
+# late at SS, against 47.05, behind a leaf buffer of the clock tree stage (BUFx4, 42.7
+# ps). The stage aims at 85% of the limit, so that a few picoseconds between its
+# extraction and sign-off's stay inside it.
+set port_clock_target 0.85
+if {$level eq "dde_top"} {
+  source flow/port_clock.tcl
+  set port_regs [port_register_set $block]
+  puts $fh "port registers: [dict size $port_regs]"
+  # {register clock corner offset limit}, in ps, for each port register beyond the aim
+  proc port_clock_outliers {} {
+    set found {}
+    foreach clock [all_clocks] {
+      set limit [expr {0.05 * [$clock period] * 1e12}]
+      foreach corner $::corners {
+        set arrivals [register_arrivals $clock $corner]
+        set all [dict values $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        dict for {name arrival} $arrivals {
+          set offset [expr {$arrival - $mean}]
+          if {[dict exists $::port_regs $name] && abs($offset) > $::port_clock_target * $limit} {
+            lappend found [list $name [get_name $clock] $corner $offset $limit]
+          }
+        }
+      }
+    }
+    return $found
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set outliers [port_clock_outliers]
+    if {![llength $outliers]} {
+      break
+    }
+    set swapped {}
+    foreach outlier $outliers {
+      lassign $outlier name clock corner offset limit
+      # the buffer that drives the clock pin, or the next one up the tree where that
+      # one has no flavour left in the direction (run T7: the leaf buffer in SLVT
+      # still left +45.2 ps)
+      set pin [[$block findInst $name] findITerm CLK]
+      set direction [expr {$offset > 0 ? "faster" : "slower"}]
+      for {set level_up 0} {$level_up < 3} {incr level_up} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {[dict exists $swapped [$buffer getName]] || ![regexp {^(BUF|INV|HB)} $master]} {
+          break
+        }
+        set new [swap_flavour $buffer $direction]
+        if {$new ne ""} {
+          dict set swapped [$buffer getName] 1
+          puts $fh [format "port clock round %d: %s %s to %s, %d up from %s at %+.1f ps from the mean of %s at %s (limit %.2f)" \
+            $round [$buffer getName] $master $new $level_up $name $offset $clock $corner $limit]
+          break
+        }
+        set pin [$buffer findITerm A]
+        if {$pin eq "NULL"} {
+          break
+        }
+      }
+    }
+    if {![dict size $swapped]} {
+      break
+    }
+  }
+  set left [port_clock_outliers]
+  puts $fh "port clock: [llength $left] port registers beyond [expr {round(100 * $port_clock_target)}]% of the limit after the swaps"
+  foreach outlier $left {
+    puts $fh [format "  %s %s %s %+.1f ps (limit %.2f)" {*}$outlier]
+  }
+}
+
+# Hold at the top by swaps of data-path cells one flavour slower (SL to L, L to R), which
+# keeps the wires. In run T6 the input dix_credit missed hold by 1.0 ps at FF in sign-off
+# through two LVT hold buffers; the flow's buffer repair of hold ends at global route.
+# A cell is swapped only where its setup slack is at least hold_setup_floor, since a
+# slower flavour of a gate adds some picoseconds at SS; each round swaps one cell on each
+# endpoint's worst path, the one with the most setup slack.
+set hold_margin 5.0
+set hold_setup_floor 40.0
+if {$level eq "dde_top"} {
+  proc hold_ends {} {
+    find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 1000 -endpoint_path_count 1 \
+      -sort_by_slack
+  }
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [hold_ends]
+    if {![llength $ends]} {
+      break
+    }
+    # A path goes stale once a master is swapped or a slack is asked of a pin (which
+    # crashed the session), so the paths are read first, then the cells chosen.
+    set paths {}
+    foreach end $ends {
+      lappend paths [list [get_full_name [[$end vertex] pin]] [expr {[$end slack] * 1e12}] [[$end path] pins]]
+    }
+    set chosen {}
+    foreach path $paths {
+      lassign $path endpoint slack pins
+      set best ""
+      set best_slack $hold_setup_floor
+      foreach pin $pins {
+        # ports have no "/" in their names (is_top_level_port crashed on one here)
+        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_register $inst] || [string match ICG* [$master getName]]
+            || [dict exists $chosen [$inst getName]] || ![regexp {_(L|SL)$} [$master getName]]} {
+          continue
+        }
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack >= $best_slack} {
+          set best $inst
+          set best_slack $setup_slack
+        }
+      }
+      if {$best ne ""} {
+        dict set chosen [$best getName] [list $best $endpoint $slack $best_slack]
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name entry} $chosen {
+      lassign $entry inst endpoint slack setup_slack
+      set master [[$inst getMaster] getName]
+      set new [swap_flavour $inst slower]
+      puts $fh [format "hold round %d: %s %s to %s, for %s at %+.1f ps (setup slack %.1f ps)" $round $name \
+        $master $new $endpoint $slack $setup_slack]
+    }
+  }
+  set left [hold_ends]
+  puts $fh "hold: [llength $left] endpoints under $hold_margin ps after the swaps"
+  foreach end $left {
+    puts $fh [format "  %s %+.1f ps" [get_full_name [[$end vertex] pin]] [expr {[$end slack] * 1e12}]]
+  }
 }
 
 # Nothing to mend: the routed database goes on as it is.

@@ -1,13 +1,8 @@
 source flow/common.tcl
 
 read_db $stage_dir/5_3_eco.odb
-set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 set reports $stage_dir/reports
-# The top's scan inputs cross the die to the banks, so the top repairs their setup in
-# functional mode, where sign-off times them too.
-set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
@@ -23,7 +18,6 @@ global_connect
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $stage_dir/6_final.v
-write_sdc $stage_dir/6_final.sdc
 
 # parasitics, one extraction for every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -31,6 +25,15 @@ write_spef $stage_dir/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/6_final.spef
 }
+# The SDC comes after the wires: its port budgets count from the mean clock arrival at
+# the registers, taken when it is read (before run T7 the SDC came first, and the top's
+# port paths were timed from a register 41 ps later than sign-off's at SS).
+set ::clock_tree_built 1
+read_constraints
+write_sdc $stage_dir/6_final.sdc
+# The top's scan inputs cross the die to the banks, so the top repairs their setup in
+# functional mode, where sign-off times them too.
+set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
 
 # area and timing
 set dbu [$block getDbUnitsPerMicron]
@@ -64,90 +67,19 @@ report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/6_fina
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt
 
-# clock arrival at a pin, midway between early and late, at one corner, in ps
-proc clock_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[string match "* $corner *(clock prop)*" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
-}
-
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-# registers reached from a net through logic alone, forward to loads or back to drivers
-proc port_registers {net direction} {
-  set found {}
-  set visited {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set type [$iterm getIoType]
-        if {($direction eq "forward") != ($type eq "INPUT") || [dict exists $visited [$inst getName]]} {
-          continue
-        }
-        dict set visited [$inst getName] 1
-        if {[is_register $inst]} {
-          lappend found $inst
-        } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-          foreach other [$inst getITerms] {
-            if {[$other getIoType] eq ($direction eq "forward" ? "OUTPUT" : "INPUT") && [$other getNet] ne "NULL"
-                && ![[$other getNet] isSpecial]} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
 # clock insertion and skew at the port registers
-sta::worst_slack_scene [lindex $corners 0] max
-set port_regs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match scan_* [$bterm getName]]} {
-    continue
-  }
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
-  foreach inst [port_registers $net $direction] {
-    dict set port_regs [$inst getName] 1
-  }
-}
+source flow/port_clock.tcl
+set port_regs [port_register_set $block]
 set fh [open $reports/6_clock.rpt w]
 puts $fh [format "%-9s %-6s %9s %10s %10s %10s %9s %12s %12s" clock corner registers "mean ps" "min ps" "max ps" ports \
   "port low ps" "port high ps"]
 foreach clock [all_clocks] {
   foreach corner $corners {
-    set all {}
+    set arrivals [register_arrivals $clock $corner]
+    set all [dict values $arrivals]
     set ports {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [clock_arrival $pin $corner]
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$arrival eq "" || ![is_register $inst]} {
-        continue
-      }
-      lappend all $arrival
-      if {[dict exists $port_regs [$inst getName]]} {
+    dict for {name arrival} $arrivals {
+      if {[dict exists $port_regs $name]} {
         lappend ports $arrival
       }
     }
