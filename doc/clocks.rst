@@ -242,6 +242,33 @@ placed bank's views) 12 registers were selected: the synchronizer, four
 pair registers. A reach of 40 um had selected 33, most of them port registers
 whose slew read about 12 ps, and was not kept.
 
+Port registers at the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification holds every register on a port path to a clock arrival
+within 5% of the period (47.05 ps for ``clk``) of the mean over all the
+registers of its clock, at every corner. In run T6 one port register,
+``u_merge.g_half[0].g_row[6].issued_reg``, came 50.5 ps late at SS: the leaf
+buffer that ``flow/clock_leaves.tcl`` gave it (BUFx4, 42.7 ps at SS) made its
+clock later. The ECO stage (``flow/eco.tcl``) now takes each port register
+beyond 85% of that limit and swaps the buffer that drives its clock pin one
+threshold-voltage flavour faster (or slower, for an early register); where
+that buffer has no faster flavour left it takes the next buffer up the tree.
+The swaps keep every cell and wire in place. On T6's routed database (run T7)
+three rounds swapped the leaf buffer and the two buffers above it to SLVT
+(+50.5, +45.2 and +40.3 ps before each round), and the latest port register
+of ``clk`` now stands +36.0 ps from the mean at SS (``6_clock.rpt``).
+
+The port budgets of the SDC count from the mean clock arrival at the time the
+SDC is read (``at_mean_arrival``). Up to run T6 the ECO and final stages read
+the SDC before the extracted SPEF and so counted from a register chosen
+without wires, 41 ps later than sign-off's at SS; the ECO read +31.9 ps at
+the output ``dix_data[62]`` where sign-off read -8.8 ps. Both stages now read
+the SPEF first. The placement, clock tree and global route stages still read
+the SDC before any parasitics are estimated, so their repairs count the port
+budgets from a register chosen on ideal or unestimated wires; that changes
+their results and waits for the next run of the whole top.
+
 Top clock figures
 ~~~~~~~~~~~~~~~~~
 
@@ -308,7 +335,11 @@ Flow
    * - ``make final-LEVEL``, first stage
      - ``flow/eco.tcl``
      - ``5_3_eco.odb``: the routed database repaired on its extracted wires,
-       by threshold-voltage swaps alone where they suffice
+       by threshold-voltage swaps alone where they suffice; at the top, which
+       is never routed again here, swaps alone: drivers over the slew limit
+       and port-register clock buffers one flavour faster, cells on hold
+       paths under 5 ps one flavour slower where 40 ps of setup slack remain,
+       then the resizer's swaps for setup
    * - ``make final-LEVEL``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``

@@ -186,6 +186,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.4%
      - 65,275
      - the freeze outline, new grid, leaf clock buffers, ``t6_top_freeze.rst``
+   * - T7
+     - top
+     - sign-off run, PASS
+     - +5.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 19.4%
+     - 65,275
+     - ECO on T6's routed database: port paths and port-register clocks, ``t7_top_port_eco.rst``
    * - R6
      - bank
      - sign-off run, PASS
@@ -293,7 +304,7 @@ to the partitions' 56%.
 Run V2 is ``make verify`` on the routed bank of run R5 and the top's netlist
 written from run T1's global-route database, described in ``t1_top_route.rst``.
 ``signoff.csv`` holds the figures of the sign-off runs, written by the
-``record`` check of ``signoff run``: the bank's from R5 and R6, the top's from
-T3. T3's setup and hold are sign-off's, from the top's own registers and the
+``record`` check of ``signoff run``: the bank's from R8, the top's from T7.
+T3's setup and hold are sign-off's, from the top's own registers and the
 banks' timing models. V3's are flat timing's, functional setup at SS and
 shift-mode hold at FF.

@@ -21,11 +21,11 @@ dde_top,core_area_um2,134698
 dde_top,die_area_um2,136321
 dde_top,excepted_endpoints,396
 dde_top,exceptions,9
-dde_top,hold_slack_ns,-0.001038
+dde_top,hold_slack_ns,0.005742
 dde_top,max_delays_ns,0.941
 dde_top,period_ns,0.941
-dde_top,power_mw,201.658
-dde_top,setup_slack_ns,-0.008812
+dde_top,power_mw,201.663
+dde_top,setup_slack_ns,0.005328
 dde_top,synth_cells,46373
 dde_top,timed_endpoints,49390
 dde_top,wire_length_um,713579

@@ -10,30 +10,35 @@ credit link. The design is built in ASAP7 for 1.0625 GHz (941 ps) in two
 levels: the top `dde_top` and the partition `dde_bank`, hardened once and
 placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
-![The top level, routed (run T6)](runs/img/dde_top_routed.png)
+![The top level, routed (run T7)](runs/img/dde_top_routed.png)
 
 ## Status
 
 Figures come from the runs named in each row: R8 (the bank on the freeze
 outline, from floorplan to its whole sign-off run, flow of commits `3494477`
-to `e75e7be`), T5 (the top to GDS and its whole sign-off run, flow of commit
-`3e85346`, against bank run R5's views), T6 (the top on the freeze outline,
-flow of commits `3494477` to `46b67b7`, against R8's views), T3, V3, B1 and I1
-(earlier top runs and checks, named where used), all on the RTL of commit
-`009c02b`, the last to change it.
+to `e75e7be`), T6 (the top on the freeze outline, from floorplan to GDS
+against R8's views, flow of commits `3494477` to `46b67b7`), T7 (T6's routed
+top through the ECO stage of commit `6fb329b`, to GDS and its whole sign-off
+run), T3, T5, V3, B1 and I1 (earlier top runs and checks, named where used),
+all on the RTL of commit `009c02b`, the last to change it.
 
-The bank is **signed off**: run R8 ends `SIGNOFF PASS dde_bank` (27 checks,
-+15.5 ps setup, +7.2 ps hold, 0.37% IR drop) at 55.1% utilization on the
-outline of RTL freeze (`runs/r8_bank_freeze.rst`). The engine is **not
-signed off**. Run T6, the top on the freeze outline against R8's views,
-reached GDS with **0 router markers** after 15 detailed-route passes, and its
-whole sign-off run (commit `368c46c`) ends `SIGNOFF FAIL dde_top`: 27 checks
-pass, among them routing, lvs, drc, ir and electrical, which failed or were
-open in T5; two fail, each by one endpoint. **slack**: output setup -8.8 ps
-from `u_dix_link.dix_data[62]_reg` to its port, and hold -1.0 ps from the
-input `dix_credit` to `u_dix_link.credit_pulse_reg`. **clocks**: port skew
-50.5 ps against 47.05 ps at a port register that the new leaf clock buffers
-made late. Both are in `signoff/pending` (`runs/t6_top_freeze.rst`).
+Both levels are **signed off by `signoff`**: run R8 ends
+`SIGNOFF PASS dde_bank` (27 checks, +15.5 ps setup, +7.2 ps hold, 0.37% IR
+drop, 55.1% utilization; `runs/r8_bank_freeze.rst`), and run T7 ends
+`SIGNOFF PASS dde_top` (29 checks, from commit `6fb329b`; +5.3 ps setup,
++5.7 ps hold, port skew 36.0 ps against 47.05 ps, IR drop 1.70% VDD and
+1.99% VSS against 2%, 0 router markers, DRC and LVS as the command runs
+them; `runs/t7_top_port_eco.rst`). T7 is T6's routed top with threshold-
+voltage swaps alone: the ECO stage now reads the extracted wires before the
+SDC, whose port budgets count from the mean clock arrival when it is read
+(T6's ECO had counted from a register 41 ps later than sign-off's, which hid
+an output setup miss of -8.8 ps and an input hold miss of -1.0 ps), and
+swaps port-register clock buffers and hold-path cells.
+
+The project's own checks that `signoff` does not make stay open: flat timing
+across both levels with extracted parasitics and the port budgets in the
+placed contexts last ran on T3 (V3) with misses, and are not yet rerun on
+T7 (see the table and `signoff/pending`).
 
 The flow at the head answers T5's misses: both levels plan with the 25%
 allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
@@ -52,8 +57,8 @@ RTL freeze; runs R8 and T6 are laid out on them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top **-8.8 ps** at sign-off on one output path, `dix_data[62]` (T6, +5.3 ps over the flow's register paths), +3.2 ps in T5, **-39.9 ps** in T3 on `scan_in[45]` in functional mode; flat timing (on T3) **-501.2 ps** on the same scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T5, T6, T3, V3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top **-1.0 ps** at sign-off from the input `dix_credit` (T6, +5.7 ps in the flow), +1.9 ps in T5, +0.2 ps (T3); flat timing +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T6, T5, T3, V3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +5.3 ps at sign-off, +10.6 ps at the outputs (T7; -8.8 ps at `dix_data[62]` in T6); flat timing (on T3) **-501.2 ps** on the top's scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T7, T6, V3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +5.7 ps at sign-off in both modes (T7; -1.0 ps at `dix_credit` in T6); flat timing (on T3) +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T7, T6, V3 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
 | Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
 | Utilization of a partition | 56% | 55.1% in the routed bank of R8, which the top of T6 uses (62.3% in R5, which T5 used) | R8, R5 |
@@ -61,11 +66,11 @@ RTL freeze; runs R8 and T6 are laid out on them.
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
 | Scan | at most 350 flops a chain, chains per partition | 158 chains shift on both routed levels, the longest 307 flops | V3 |
 | SLVT share | at most 35% of cells | 0.0% (19 of 220,547 cells) | V3 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 15 passes (T6) | R8, T6 |
-| Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top within 2% on both rails at sign-off with the pads' 945 points a rail as sources (T6), from 5.33% in T5 | R8, T6 |
-| Power | | bank 23.6 mW, top 201.7 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T6 |
-| Clock | skew at port registers within the bank's limit | bank insertion 301.4 ps at SS, port skew 35.0 ps; top `clk` insertion 602.2 ps mean at SS, port registers -29.4 to +50.5 ps from the mean, sign-off's port skew **50.5 ps** against 47.05 at one register; register clock slew passes | R8, T6 |
-| Cells | about 186,000 (21,000 a bank, 18,000 top) | 237,267: 21,499 a routed bank, 65,275 at the routed top | R8, T6 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 15 passes (T6, unchanged by T7's swaps); both levels' routing, DRC and LVS checks of sign-off pass | R8, T6, T7 |
+| Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top 1.70% VDD (11.9 mV), 1.99% VSS (14.0 mV) at sign-off with the pads' 945 points a rail as sources (T7), from 5.33% in T5 | R8, T7 |
+| Power | | bank 23.6 mW, top 201.7 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T7 |
+| Clock | skew at port registers within the bank's limit | bank insertion 301.4 ps at SS, port skew 35.0 ps; top `clk` insertion 602.2 ps mean at SS, port registers -29.4 to +36.0 ps from the mean, sign-off's port skew 36.0 ps against 47.05 (50.5 ps in T6); register clock slew 45.8 ps at TT against 60 | R8, T7 |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 237,267: 21,499 a routed bank, 65,275 at the routed top | R8, T7 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100% and 95% with the bank testbench, 96.7% and 95% with the top-level bench alone | testbench, R8 |
 | Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% | testbench, R8 |
 | Port budgets in the placed contexts | the budgets of the port budget document | **14 figures miss** on the top at global route, **22** on the routed top | B1, V3 |
@@ -75,22 +80,24 @@ protocol models, the full RTL, the self-checking testbenches of the top and
 the bank, constraints for both modes at both levels, synthesis, the bank from
 floorplan to GDS on the freeze outline with its views and its whole sign-off
 run, which passes (R8), and the top on the same outline from floorplan to
-GDS without a router marker, with its whole sign-off run (T6). The latency,
-four-state, scan shift and SLVT checks passed on the routed netlists of T3
-(V3).
+GDS without a router marker (T6) and through the ECO stage to its whole
+sign-off run, which passes (T7). The latency, four-state, scan shift and SLVT
+checks passed on the routed netlists of T3 (V3).
 
-What is open: the top's two sign-off misses (one output setup path, one
-input hold path and one port register's clock skew, run T6), flat timing with
-extracted parasitics and the port budgets, whose last figures come from T3
-(V3) and were not rerun on T6, and the netlist checks on T6's netlists. Each
-stands in `signoff/pending` or in the records under `runs/`.
+What is open: flat timing with extracted parasitics and the port budgets,
+whose last figures come from T3 (V3) with misses, and the netlist checks on
+T7's netlists; the placement, clock tree and global route stages read the SDC
+before any parasitics are estimated, so their repairs count the port budgets
+from a register chosen without wires (fixed in the ECO and final stages only,
+since a fix there changes the route). Each stands in `signoff/pending` or in
+the records under `runs/`.
 
 ## Layout
 
 | Level | Picture | Record |
 |---|---|---|
 | `dde_bank`, routed (R8) | ![bank](runs/img/dde_bank_routed.png) | `runs/r8_bank_freeze.rst` |
-| `dde_top`, routed (T6) | ![top](runs/img/dde_top_routed.png) | `runs/t6_top_freeze.rst` |
+| `dde_top`, routed (T6, with T7's swaps) | ![top](runs/img/dde_top_routed.png) | `runs/t6_top_freeze.rst`, `runs/t7_top_port_eco.rst` |
 
 ## Use
 
