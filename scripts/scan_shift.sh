@@ -98,7 +98,10 @@ need_tool openroad iverilog vvp timeout awk
 need_file models/fakeram_256x128.v models/fakeram_256x64.v tests/netlist/scan_tb.sv tests/netlist/scan_netlist.tcl
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-kit_models "$out" icarus
+# 50 ps from clock to output in every flip-flop, so that a zero-delay run is
+# free of races between clock branches of different depth (see kit_models); the
+# period is 10 ns and the kit's SDFHx1 reads about 70 ps from clock to output at SS
+kit_models "$out" icarus 0.05
 
 # bank level
 write_level dde_bank "$bank_db" "$bank_chains"
