@@ -4,12 +4,13 @@ Integration of the Celesta-DDE engine
 The engine is taken into a chip as the hard macro ``dde_top``, a die about 1.5
 times as tall as it is wide, in which the partition ``dde_bank`` is placed
 eight times in four pairs mirrored across a central spine. The floorplan stage
-solves the outline from each netlist, and the current derivation gives
-298.40 x 447.66 um for the top and 105.19 x 94.50 um for a bank (*Floorplan*,
-sections Die outline and Outline). The protocols behind the ports are given in
-*Interface of the Celesta-DDE engine*. The engine is not signed off, and RTL
-freeze has not been declared. Slack, power, IR drop and clock insertion change
-from run to run and are recorded in *Runs*.
+solves the outline from each netlist: at RTL freeze the top die is
+301.428 x 452.250 um and a bank 111.888 x 94.500 um (*Celesta-DDE engine
+specification*, section RTL freeze). The protocols behind the ports are given in *Interface of
+the Celesta-DDE engine*. Both levels pass the ``signoff`` command (bank run
+R8, top run T7); the project's flat timing across both levels and the port
+budgets still miss (run V4, below). Slack, power, IR drop and clock insertion
+are recorded in *Runs*.
 
 Deliverables
 ------------
@@ -99,9 +100,9 @@ command and reads only where that command is installed. Sign-off sets only
 ``scan_en`` is then held by case analysis at 0 in ``func`` and at 1 in
 ``shift``. The flow sets ``::scan_en_free`` to give shift paths hold repair,
 and the bank's views set ``::writing_timing_model``, which drops the driving
-cells. ``6_final.sdc`` was written by the flow with ``scan_en`` free and the
-setup paths from the scan inputs cut, in ``func`` only, and must not replace
-the two files.
+cells. ``6_final.sdc`` was written by the flow in ``func`` only, with ``scan_en``
+free and after the extracted parasitics were read (so its reference pins are
+those of the mean arrival on the wires), and must not replace the two files.
 
 Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. Cell and net
 delays take a 5% OCV derate, and the SRAMs 10%, because their views have a
@@ -225,8 +226,8 @@ and with ``scan_en`` free so that the shift arcs are kept. The clock tree path
 arcs on ``clk`` carry the bank's insertion delay without a port driver, and the
 top places each pair's bank clock buffer from the slow view's arcs. A new bank
 view therefore needs a new top clock tree. The port budgets have been measured
-in the eight placed contexts of the top at global route, and 14 figures miss
-(*Port budgets of the bank partition*, section Check against the placed
+in the eight placed contexts of the signed-off top, and 16 figures miss (run
+V4; *Port budgets of the bank partition*, section Check against the placed
 contexts).
 
 Known limits
@@ -234,20 +235,17 @@ Known limits
 
 The open items stand in ``signoff/pending``, all of them open.
 
-* The bank passes its whole sign-off run (runs R5 and R6). Its utilization is 62.3%
-  against the specification's 56%, and the outline for RTL freeze corrects it
-  (*Floorplan*, section Outline for RTL freeze).
-* The top is routed, and its whole sign-off run leaves four checks open
-  (run T3): functional setup on one scan-input path (-39.9 ps), the
-  static IR drop (8.6% against 2%), slew on three data pins and on three
-  ``ring_clk`` clock pins. The flow now repairs the top's scan inputs, and
-  keeps each pair's reset register, which synthesis had merged into pair 0's.
-  Neither change has been routed yet.
-* Flat timing with extracted parasitics fails on the same scan inputs
-  (-501.2 ps into bank 0) and on shift-mode hold at one scan enable
-  (-14.3 ps), and the port budgets miss on 22 figures (run V3).
-* The latency, scan shift, four-state and SLVT checks pass on both routed
-  levels (run V3).
+* The bank passes its whole sign-off run (run R8) at 55.1% utilization on
+  the outline of RTL freeze.
+* The top passes its whole sign-off run (run T7) with +5.3 ps of setup,
+  +5.7 ps of hold and 1.99% of static IR drop on VSS against 2%; its last
+  repairs are threshold-voltage swaps on the routed layout.
+* Flat timing with extracted parasitics fails on one functional-mode path,
+  -151.0 ps from ``scan_in[38]`` to a scan input in bank 0, most of it the
+  bank's own hold delay cell on its scan input, and the port budgets miss on
+  16 figures (run V4).
+* The latency, scan shift, four-state and SLVT checks pass on both
+  signed-off levels (run V4).
 
 These limits follow from the flow itself:
 

@@ -114,7 +114,15 @@ the same functions, so each script writes renamed copies of the RVT models
 into its output folder at run time (``tests/netlist/common.sh``).
 
 Icarus takes the kit's sequential models as they are. Its table primitives
-start unknown, which the scan and four-state benches rely on. Verilator 5.046
+start unknown, which the scan and four-state benches rely on. They also switch
+with no delay, so in the scan bench, which runs the clock tree as built, a
+flop on a deeper clock branch than the flop before it took that flop's new
+value on the same edge: on run T7 (and on T6's routed database) three top
+chains that cross branches of 20 and 27 cells came out one to three flops
+short. The scan script therefore asks ``kit_models`` for 50 ps from clock to
+output in the 17 flip-flops of the kit (not the latches or clock gates), in
+copies written at run time; the count is checked, and a kit file cut short
+(7 flip-flops) was rejected. Verilator 5.046
 builds the same primitives so that a flop takes the new value of the flop
 before it on the same edge, which collapses every shift register, and a run
 of the latency case on the synthesized netlists then failed its first ring
@@ -386,3 +394,13 @@ shift and SLVT share pass. Flat timing fails on functional setup at the scan
 inputs of banks 0 to 2 (-501.2 ps) and on shift-mode hold at the scan enable
 of ``u_ring_reset_sync.capture_reg`` (-14.3 ps), and the port budgets miss on
 22 figures. The record of run V3 gives the figures and causes.
+
+Run V4 takes both signed-off levels, R8 and T7 (``make verify-routed``).
+Latency (10 cycles in every bank, 24 same-cycle pairs), four-state and SLVT
+share (0.0%, 9 of 219,021 cells) pass. Scan shift first failed on three top
+chains, a race of the zero-delay models (above), and passes with the
+flip-flops' delay: 158 top chains and 15 bank chains. Flat timing fails on one
+functional setup path, -151.0 ps from the top's ``scan_in[38]`` to a scan
+input in bank 0; every other context and mode passes. The port budgets miss
+on 16 figures over both modes. The record of run V4 gives the figures and
+causes.

@@ -126,8 +126,8 @@ if {$level eq "dde_top"} {
 }
 
 # The top's port registers by threshold-voltage swaps of the clock buffer that drives
-# each outlier's clock pin. The Design specification's clock tree asks every register on
-# a port path to take its clock within 5% of the period of the mean arrival at all the
+# each outlier's clock pin. The specification's clock limits hold every register on a
+# port path to a clock arrival within 5% of the period of the mean arrival at all the
 # registers of its clock, at every corner. In run T6 one port register came 50.5 ps
 # late at SS, against 47.05, behind a leaf buffer of the clock tree stage (BUFx4, 42.7
 # ps). The stage aims at 85% of the limit, so that a few picoseconds between its

@@ -263,6 +263,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 
      - 
      - ``v3_routed_netlists.rst``
+   * - V4
+     - both
+     - netlist checks, signed off
+     - -151.0
+     - 
+     - +5.7
+     - 
+     - 
+     - 
+     - 
+     - R8 and T7, ``v4_signed_off_netlists.rst``
    * - C1
      - both
      - CI steps
@@ -306,5 +317,5 @@ written from run T1's global-route database, described in ``t1_top_route.rst``.
 ``signoff.csv`` holds the figures of the sign-off runs, written by the
 ``record`` check of ``signoff run``: the bank's from R8, the top's from T7.
 T3's setup and hold are sign-off's, from the top's own registers and the
-banks' timing models. V3's are flat timing's, functional setup at SS and
-shift-mode hold at FF.
+banks' timing models. V3's and V4's are flat timing's, functional setup at
+SS and the worst hold at FF.

@@ -19,8 +19,9 @@ outline, from floorplan to its whole sign-off run, flow of commits `3494477`
 to `e75e7be`), T6 (the top on the freeze outline, from floorplan to GDS
 against R8's views, flow of commits `3494477` to `46b67b7`), T7 (T6's routed
 top through the ECO stage of commit `6fb329b`, to GDS and its whole sign-off
-run), T3, T5, V3, B1 and I1 (earlier top runs and checks, named where used),
-all on the RTL of commit `009c02b`, the last to change it.
+run), V4 (the project's checks on R8 and T7), T3, T5, V3, B1 and I1 (earlier
+top runs and checks, named where used), all on the RTL of commit `009c02b`,
+the last to change it.
 
 Both levels are **signed off by `signoff`**: run R8 ends
 `SIGNOFF PASS dde_bank` (27 checks, +15.5 ps setup, +7.2 ps hold, 0.37% IR
@@ -35,10 +36,11 @@ SDC, whose port budgets count from the mean clock arrival when it is read
 an output setup miss of -8.8 ps and an input hold miss of -1.0 ps), and
 swaps port-register clock buffers and hold-path cells.
 
-The project's own checks that `signoff` does not make stay open: flat timing
-across both levels with extracted parasitics and the port budgets in the
-placed contexts last ran on T3 (V3) with misses, and are not yet rerun on
-T7 (see the table and `signoff/pending`).
+The project's own checks on the signed-off levels (run V4,
+`runs/v4_signed_off_netlists.rst`): latency, four-state, scan shift and SLVT
+share pass; flat timing across both levels fails on one functional-mode path
+into a bank's scan input (-151.0 ps), and the port budgets miss on 16
+figures. Both stand in `signoff/pending`.
 
 The flow at the head answers T5's misses: both levels plan with the 25%
 allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
@@ -57,15 +59,15 @@ RTL freeze; runs R8 and T6 are laid out on them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +5.3 ps at sign-off, +10.6 ps at the outputs (T7; -8.8 ps at `dix_data[62]` in T6); flat timing (on T3) **-501.2 ps** on the top's scan inputs into banks 0 to 2, +2.2 ps at the top's own registers, +11.7 ps in banks 3 to 7 | R8, T7, T6, V3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +5.7 ps at sign-off in both modes (T7; -1.0 ps at `dix_credit` in T6); flat timing (on T3) +0.2 ps in functional mode, **-14.3 ps** in shift mode at a `ring_clk` flop's scan enable | R8, T7, T6, V3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +5.3 ps at sign-off, +10.6 ps at the outputs (T7; -8.8 ps at `dix_data[62]` in T6); flat timing across both levels **-151.0 ps** on one functional-mode path from the top's `scan_in[38]` to a scan input in bank 0, +5.3 ps at the top's own registers, +22.0 ps or more in the other banks (-501.2 ps on T3) | R8, T7, T6, V4 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +5.7 ps at sign-off in both modes (T7; -1.0 ps at `dix_credit` in T6); flat timing +5.7 ps in both modes (on T3 -14.3 ps in shift mode) | R8, T7, T6, V4 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both routed netlists; 24 same-cycle pairs | V3 |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both signed-off netlists; 24 same-cycle pairs | V4 |
 | Utilization of a partition | 56% | 55.1% in the routed bank of R8, which the top of T6 uses (62.3% in R5, which T5 used) | R8, R5 |
 | Outline | about 1.5:1 | 301.43 x 452.25 um (1.50), channels between partitions 5.4 um | T6 floorplan |
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
-| Scan | at most 350 flops a chain, chains per partition | 158 chains shift on both routed levels, the longest 307 flops | V3 |
-| SLVT share | at most 35% of cells | 0.0% (19 of 220,547 cells) | V3 |
+| Scan | at most 350 flops a chain, chains per partition | 158 top chains and 15 bank chains shift on both signed-off levels, the longest 307 flops | V4 |
+| SLVT share | at most 35% of cells | 0.0% (9 of 219,021 cells) | V4 |
 | Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 15 passes (T6, unchanged by T7's swaps); both levels' routing, DRC and LVS checks of sign-off pass | R8, T6, T7 |
 | Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top 1.70% VDD (11.9 mV), 1.99% VSS (14.0 mV) at sign-off with the pads' 945 points a rail as sources (T7), from 5.33% in T5 | R8, T7 |
 | Power | | bank 23.6 mW, top 201.7 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T7 |
@@ -73,7 +75,7 @@ RTL freeze; runs R8 and T6 are laid out on them.
 | Cells | about 186,000 (21,000 a bank, 18,000 top) | 237,267: 21,499 a routed bank, 65,275 at the routed top | R8, T7 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100% and 95% with the bank testbench, 96.7% and 95% with the top-level bench alone | testbench, R8 |
 | Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% | testbench, R8 |
-| Port budgets in the placed contexts | the budgets of the port budget document | **14 figures miss** on the top at global route, **22** on the routed top | B1, V3 |
+| Port budgets in the placed contexts | the budgets of the port budget document | **16 figures miss** on the signed-off levels (scan_in into banks 0 and 1, rst_n into banks 6 and 7 in setup; up to 14.8 ps of hold on req_*, dsc_* and scan_in in banks 0, 1, 2 and 6, where the whole paths pass); 22 on T3 | V4, V3 |
 
 What is closed: the specification and interface, the reference model, two
 protocol models, the full RTL, the self-checking testbenches of the top and
@@ -82,15 +84,16 @@ floorplan to GDS on the freeze outline with its views and its whole sign-off
 run, which passes (R8), and the top on the same outline from floorplan to
 GDS without a router marker (T6) and through the ECO stage to its whole
 sign-off run, which passes (T7). The latency, four-state, scan shift and SLVT
-checks passed on the routed netlists of T3 (V3).
+checks pass on the netlists of R8 and T7 (V4).
 
-What is open: flat timing with extracted parasitics and the port budgets,
-whose last figures come from T3 (V3) with misses, and the netlist checks on
-T7's netlists; the placement, clock tree and global route stages read the SDC
-before any parasitics are estimated, so their repairs count the port budgets
-from a register chosen without wires (fixed in the ECO and final stages only,
-since a fix there changes the route). Each stands in `signoff/pending` or in
-the records under `runs/`.
+What is open: flat timing across both levels (one functional-mode path,
+-151.0 ps, from the top's `scan_in[38]` through the bank's own 706 ps hold
+delay cell on its scan input) and the port budgets (16 figures, V4); the
+placement, clock tree and global route stages read the SDC before any
+parasitics are estimated, so their repairs count the port budgets from a
+register chosen without wires (fixed in the ECO and final stages only, since a
+fix there changes the route). Each stands in `signoff/pending` or in the
+records under `runs/`.
 
 ## Layout
 
