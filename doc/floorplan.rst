@@ -320,7 +320,12 @@ Power grid
        pitch that puts a pair astride each bank's centre line (10.242 um on the
        freeze outline; 10.8 um up to run T5)
      - Land on the banks' M6 supply pins
-   * - M8, M9
+   * - M8
+     - 1.6 um straps, VSS and VDD 2.4 um apart, 5.4 um pitch at the offset
+       that brings every bank supply pin nearest to a strap of its net (10.8 um
+       up to run T7, 21.6 um up to run T5)
+     - Mesh; takes each bank pin's current off its M7 strap
+   * - M9
      - 1.6 um straps, 10.8 um pitch (21.6 um up to run T5)
      - Mesh; the M9 straps are the top's supply pins
 
@@ -340,6 +345,43 @@ power grid stage of the freeze floorplan, VDD only, each bank at 23.7 mW, the
 top's own cells left out, and the pads' rows of points as sources. The worst
 bank node read 3.36% with the grid of run T5 and 1.46% with this one, both
 with the bank's M6 pins at 5.4 um.
+
+With M8 at 10.8 um, every other bank pin had no M8 strap of its net nearer
+than 4.4 to 5.1 um, so its current ran that far along the 0.544 um M7 strap,
+and the M8 straps that did cross a bank carried the bank's whole current
+sideways to the M9 straps. In scratch analyses of run T7's power grid stage
+(each bank at 23.6 mW, the top's cells left out, the pads' points of
+``signoff/dde_top.power.toml`` as sources) VSS read 12.8 mV at ``u_bank2``,
+which fell to 5.2 mV with M8's resistance set near zero, to 8.7 mV with
+M7's and to 11.6 mV with V6's. The bank pairs stand 99.936 um apart, which is
+no multiple of 5.4 um, so ``flow/pdn_top.tcl`` searches the M8 offset for the
+smallest distance from the farthest pin to a strap of its net (1.704 um on
+the freeze outline, at an offset of 1.28 um). M8 carries no signals, so the
+top keeps its routing tracks, and M9 stays on the pitch that the bump points
+are written for.
+
+.. list-table:: Scratch drop at the worst bank node (not sign-off figures)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - M7 tracks over a bank taken by power
+   * - M8 at 10.8 um (run T7)
+     - 11.1 mV (1.59%)
+     - 12.8 mV (1.84%)
+     - 14.0%
+   * - M8 at 5.4 um
+     - 7.7 mV (1.10%)
+     - 8.7 mV (1.24%)
+     - 14.0%
+   * - M7 at 5.205 um, M8 at 10.8 um
+     - 9.9 mV (1.42%)
+     - 11.6 mV (1.66%)
+     - 26.8%
+
+Sign-off read 1.70% and 1.994% on run T7, against 1.59% and 1.84% in the
+scratch analysis of the same grid.
 
 The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and the V8
 arrays a cut pitch of 0.114 um, since the default arrays break the deck's cut
@@ -552,7 +594,9 @@ unreadable file, an unparsed line or a crash:
   allowance (read from ``flow/floorplan_bank.tcl``), less three points, since
   the placed bank has not yet grown by the allowance; 41.8% to 56% with 25%.
   With ``--routed`` the script reads the bank's ``6_final.odb`` and checks
-  only its utilization, between 50% and 56% (``make check-floorplan-routed``).
+  only its utilization against the specification's tolerance, 55.0% to 57.0%
+  (*Celesta-DDE engine specification*, section Floorplan), with
+  ``make check-floorplan-routed``.
 * A cell inside a macro halo, or no keep-out across the bucket channel's mouths.
 * A bank signal pin off the east edge, or a top pin off its edge (table above).
 * A bucket SRAM pair that does not face across exactly 20 um, descriptor SRAMs
@@ -581,3 +625,14 @@ with the pin ``req_valid`` moved to the west edge and checked with ``--def``:
 The second failure in that trial was the chain length of the same earlier
 netlist. A missing database fails as ``FAIL check_floorplan: RuntimeError:
 missing build/dde_bank/4_place.odb``.
+
+The routed window was tried on a copy of run R8's ``6_final.odb`` from which
+300 buffers (27.4 um2) had been removed:
+
+.. code-block:: text
+
+   utilization, cells over core less macros: 3230.9 / (10132.3 - 4213.4) = 54.6%
+   FAIL utilization: 54.6% within 55.0% to 57.0% (routed)
+   check_floorplan dde_bank: 0 passed, 1 failed
+
+Run R8's routed bank itself passes at 55.1%.

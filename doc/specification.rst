@@ -365,7 +365,10 @@ each 256x128 and 1.8 mW for each 256x64.
 Utilization is standard-cell area (with taps, clock and repair buffers,
 without fill) over the core area less the macros, and is 56% in the
 partitions, set by die cost with four engines per die. The derivation of the
-outlines from the synthesized area is in *Floorplan*.
+outlines from the synthesized area is in *Floorplan*. The routed bank must
+measure within one point of 56%, from 55.0% to 57.0%. Its outline is derived
+from 56% and the die area is a goal of this specification, so a bank that
+routes at a lower utilization is larger than the die cost allows.
 
 RTL freeze
 ----------

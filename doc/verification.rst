@@ -172,6 +172,14 @@ inverted where the trace says so. The bank level runs first on the bank
 netlist alone, then the top with every chain of both levels. With
 ``--bank-only`` the script runs the bank level alone and says so.
 
+The flip-flops shift only with the 50 ps from clock to output that the script
+gives their models (see `Cell models`_), because the chains cross clock
+branches of 20 to 27 cells and zero-delay flops race across them. The
+simulation therefore proves the connectivity and order of the chains, not
+their timing. Shift timing is left to sign-off and to flat timing, which times
+shift mode with setup at SS and hold at FF in all eight placed contexts of the
+bank.
+
 The trace also warns of a net that still carries the name of a port it was
 moved off. ``write_verilog`` writes such a net as the port, so the netlist
 then drives that port twice.

@@ -1,17 +1,19 @@
 source flow/common.tcl
 
-# The tree is built in a session of its own (CTS_STEP=tree), and the rest runs on its
-# database in a second one: in the session that built the tree, reading the SDC again
-# crashed the timer (in set_load on the supply ports of the bank, in all_registers at
-# the top).
+# The tree is built in a session of its own (CTS_STEP=tree), since in the session that
+# built it reading the SDC again crashed the timer (in set_load on the supply ports of
+# the bank, in all_registers at the top). A second session (CTS_STEP=clock) hangs the
+# macros and adds the top's delays and leaf buffers, and flow/cts_repair.tcl repairs
+# timing in a third.
 set step $::env(CTS_STEP)
 if {$step eq "tree"} {
   read_db $stage_dir/4_place.odb
+  read_constraints
 } else {
   read_db $stage_dir/5_cts_tree.odb
   set ::clock_tree_built 1
+  read_constraints
 }
-read_constraints
 dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -183,6 +185,7 @@ if {$step eq "tree"} {
   write_db $stage_dir/5_cts_tree.odb
   exit
 }
+
 estimate_parasitics -placement
 
 # Timing-driven global placement keeps the buffers it inserts, and the placement step maps
@@ -518,62 +521,4 @@ if {$level eq "dde_bank"} {
   feed_synchronizers
 }
 detailed_placement
-
-# timing repair
-# scan_en is held constant in every sign-off mode, and left free here only so that shift
-# paths get hold repair. Sign-off times the scan inputs in functional mode too, and the
-# top's cross the die to the banks, so only the bank leaves their setup unrepaired.
-set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
-# SRAM inputs get extra hold margin in the flow, since the macro view is typical only
-set ram_clock_pins [get_pins -quiet -of_objects [get_nets -quiet clknet_ram_*] -filter "direction == input"]
-if {[llength $ram_clock_pins]} {
-  set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
-}
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100
-# Scan shift paths run straight from QN to SI, so skew between gated subtrees makes most of
-# the hold misses. With buffers alone the repair stopped at the buffer limit (RSZ-0060),
-# so the HB delay cells, which the platform's *xp* pattern bars, are freed for it.
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
-detailed_placement
-check_placement -verbose -report_file_name $stage_dir/reports/5_cts_check.rpt
-estimate_parasitics -placement
-
-write_db $stage_dir/5_cts.odb
-
-# reports
-set reports $stage_dir/reports
-report_clock_skew > $reports/5_cts_skew.rpt
-report_clock_latency >> $reports/5_cts_skew.rpt
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set fh [open $reports/5_cts.rpt w]
-puts $fh "level $level, [expr {[clock seconds] - $::env(STAGE_START)}] s, $::env(THREADS) threads"
-puts $fh [format "cells %d, cell area %.1f um2, utilization %.1f%% of the core less macros" \
-  $cells $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
-foreach scene $corners {
-  puts $fh [format "scene %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $scene \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-}
-close $fh
-report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_cts_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_cts_hold.rpt
+write_db $stage_dir/5_cts_clock.odb

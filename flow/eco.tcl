@@ -25,6 +25,9 @@ set reports $stage_dir/reports
 # The top's scan inputs cross the die to the banks, so the top repairs their setup in
 # functional mode, where sign-off times them too.
 set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
+set port_report $reports/5_3_eco_ports.rpt
+file delete $port_report
+port_reference_report $port_report "extracted, before the ECO"
 
 proc slack_summary {} {
   set lines {}
@@ -354,6 +357,7 @@ if {$level eq "dde_top"} {
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 if {[worst min] < 0.0} {
   unset_dont_use $delay_cells
+  keep_port_nets
   repair_timing -hold -hold_margin 2
   set_dont_use $delay_cells
 }

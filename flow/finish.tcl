@@ -34,6 +34,8 @@ write_sdc $stage_dir/6_final.sdc
 # The top's scan inputs cross the die to the banks, so the top repairs their setup in
 # functional mode, where sign-off times them too.
 set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
+file delete $stage_dir/reports/6_final_ports.rpt
+port_reference_report $stage_dir/reports/6_final_ports.rpt "final, extracted"
 
 # area and timing
 set dbu [$block getDbUnitsPerMicron]

@@ -27,18 +27,56 @@ set m7_offset [expr {fmod($west_centre - 0.4 - $core_x, $m7_pitch)}]
 puts [format "M7 straps: pitch %.4f um, offset %.4f um, bank centre lines at %.3f and %.3f um" \
   $m7_pitch $m7_offset $west_centre $east_centre]
 
+# M8 straps every 5.4 um, one pair for each pair of bank supply pins, so that the current
+# of every pin leaves its M7 strap for M8 close by. The bank pairs stand 99.936 um apart,
+# no multiple of 5.4 um, so the offset is the one that brings the farthest pin of any bank
+# nearest to an M8 strap of its net. pdngen puts the VSS strap's centre at the core's edge
+# plus the offset plus a pitch multiple, and the VDD strap's 2.4 um further.
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set pin_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dde_bank"} {
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "[$inst getName] is [$inst getOrient], but the M8 offset takes the banks' pin rows unmirrored in y"
+  }
+  set bank_y [[$inst getBBox] yMin]
+  foreach net {VSS VDD} shift {0.0 2.4} {
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin_rows [expr {($bank_y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu - $shift - $core_y}]
+      }
+    }
+  }
+}
+set m8_pitch 5.4
+set m8_reach $m8_pitch
+for {set step 0} {$step < 540} {incr step} {
+  set offset [expr {$step * 0.01}]
+  set reach 0.0
+  foreach row $pin_rows {
+    set distance [expr {fmod(fmod($row - $offset, $m8_pitch) + $m8_pitch, $m8_pitch)}]
+    set reach [expr {max($reach, min($distance, $m8_pitch - $distance))}]
+  }
+  if {$reach < $m8_reach - 1e-6} {
+    set m8_reach $reach
+    set m8_offset $offset
+  }
+}
+puts [format "M8 straps: pitch %.1f um, offset %.2f um, bank supply pins at most %.3f um from an M8 strap of their net" \
+  $m8_pitch $m8_offset $m8_reach]
+
 # rails and M5/M6 straps as in a bank, M7 straps over the whole die that also land on the
-# banks' M6 supply pins, and an M8/M9 mesh whose M9 straps are the supply pins. The mesh
-# is at 10.8 um, since a 21.6 um mesh spread the bumps' current too little: in a scratch
-# trial on run T3's layout the drop at the banks fell from 4.3% to 2.4% with both layers
-# at 10.8 um.
+# banks' M6 supply pins, and an M8/M9 mesh whose M9 straps are the supply pins. M9 stays
+# at 10.8 um, the pitch that the bump feed points of signoff/dde_top.power.toml are on.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

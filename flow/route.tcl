@@ -4,8 +4,21 @@ set top_layer [dict get {dde_bank M6 dde_top M7} $level]
 
 read_db $stage_dir/5_cts.odb
 set ::clock_tree_built 1
-read_constraints
+read_clocks
 dont_use_cells
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# global route
+pin_access
+global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+
+# The SDC is read once the routes' wires are estimated, so that its port budgets count
+# from the register that sign-off would choose.
+estimate_parasitics -global_routing
+read_constraints
+keep_port_nets
+
 # flow-only constraints, as in the clock tree stage
 # The top's scan inputs cross the die to the banks, so the top repairs their setup in
 # functional mode, where sign-off times them too.
@@ -16,13 +29,10 @@ if {[llength $ram_clock_pins]} {
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-# global route
-pin_access
-global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+set port_report $reports/5_1_grt_ports.rpt
+file delete $port_report
+port_reference_report $port_report "before repair"
 report_wns > $reports/5_grt_before_repair.rpt
 report_tns >> $reports/5_grt_before_repair.rpt
 
@@ -38,7 +48,11 @@ global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_
 estimate_parasitics -global_routing
 
 # The extracted wires read up to 8 ps worse for hold at FF than this estimate (run R2).
-repair_timing -setup -setup_margin 25 -repair_tns 100
+# At the top they read 27 ps worse for setup (run T6: +2.2 ps here, -24.5 ps extracted),
+# so the top repairs to 45 ps here and leaves the ECO a small fix.
+set setup_margin [dict get {dde_bank 25 dde_top 45} $level]
+set setup_floor [dict get {dde_bank 0.0 dde_top 25.0} $level]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 12
 set_dont_use $delay_cells
@@ -49,9 +63,9 @@ estimate_parasitics -global_routing
 
 # Hold repair took the top's setup from -17.9 to -59.1 ps (run T1), and a second setup
 # pass on that database brought it back to -15.3 ps, so setup is repaired again where it
-# misses after hold repair.
-if {[sta::worst_slack_scene slow max] < 0.0} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+# misses after hold repair, or at the top where it falls below its floor.
+if {[sta::worst_slack_scene slow max] * 1e12 < $setup_floor} {
+  repair_timing -setup -setup_margin [expr {$setup_floor + 10}] -repair_tns 100
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_setup.rpt
@@ -62,6 +76,7 @@ if {[sta::worst_slack_scene slow max] < 0.0} {
 check_antennas -report_file $reports/5_grt_antennas.rpt
 
 write_guides $reports/5_1_grt.guide
+port_reference_report $port_report "after repair"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

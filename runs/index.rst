@@ -274,6 +274,28 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 
      - 
      - R8 and T7, ``v4_signed_off_netlists.rst``
+   * - R9
+     - bank
+     - timing views
+     - +9.0
+     - 0.0
+     - +4.9
+     - 
+     - 
+     - 55.1%
+     - 21,513
+     - ``t8_top_grt_trial.rst``
+   * - T8
+     - top
+     - global route, stopped
+     - -8,741.5
+     - -69,594.9
+     - -5.9
+     - 
+     - 
+     - 19.7%
+     - 67,407
+     - ``t8_top_grt_trial.rst`` (fault of the views)
    * - C1
      - both
      - CI steps

@@ -7,8 +7,8 @@ import tomllib
 import odb
 
 UTILIZATION = 0.56
-# The routed bank must stand between this floor and the specification's 56%.
-UTILIZATION_FLOOR = 0.50
+# The routed bank must stand within this many points of the specification's 56%.
+UTILIZATION_TOLERANCE = 0.01
 # The placed bank has not yet grown by the flow's allowance for taps, the clock tree and
 # repair, so at placement its floor is the 56% that the allowance plans for, over one plus
 # the allowance, less this tolerance.
@@ -112,14 +112,16 @@ def check_utilization(block, checks, level, routed):
     print(f"utilization, cells and macros over core: ({cells:.1f} + {macros:.1f}) / {core_area:.1f} = {100 * total:.1f}%")
     if level == "dde_bank":
         if routed:
-            floor = UTILIZATION_FLOOR
+            floor = UTILIZATION - UTILIZATION_TOLERANCE
+            ceiling = UTILIZATION + UTILIZATION_TOLERANCE
             note = "routed"
         else:
             growth = planned_growth()
             floor = UTILIZATION / (1 + growth) - PLACED_TOLERANCE
+            ceiling = UTILIZATION
             note = f"placed, floor {100 * UTILIZATION:.0f}% / (1 + {growth:.2f}) - {100 * PLACED_TOLERANCE:.0f} points"
-        checks.expect(floor <= spec <= UTILIZATION, "utilization",
-                      f"{100 * spec:.1f}% within {100 * floor:.1f}% to {100 * UTILIZATION:.0f}% ({note})")
+        checks.expect(floor <= spec <= ceiling, "utilization",
+                      f"{100 * spec:.1f}% within {100 * floor:.1f}% to {100 * ceiling:.1f}% ({note})")
 
 
 def macros_of(block, master_name):

@@ -35,3 +35,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
+
+# outline of RTL freeze, 111.888 x 94.500 um, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10574.0

@@ -67,3 +67,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 16.0
+
+# outline of RTL freeze, 301.428 x 452.250 um
+[[goal]]
+figure = "die_area_um2"
+max = 136321.0

@@ -57,7 +57,7 @@ $(eval $(call stage,dde_top,3_pdn,flow/pdn_top.tcl,\
   $(BUILD)/dde_top/2_floorplan.odb $(BANK_ROUTED_VIEWS) flow/common.tcl))
 
 # placement, with the scan chains, reports and a layout picture
-PLACE_INPUTS = $(BUILD)/$(1)/3_pdn.odb $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).common.sdc \
+PLACE_INPUTS = $(BUILD)/$(1)/3_pdn.odb $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).common.sdc $(SDC_DIR)/$(1).ports.sdc \
   flow/common.tcl flow/scan.tcl flow/util/layout_image.py
 $(eval $(call stage,dde_bank,4_place,flow/place.tcl,$(call PLACE_INPUTS,dde_bank)))
 $(eval $(call stage,dde_top,4_place,flow/place.tcl,$(call PLACE_INPUTS,dde_top) $(BANK_ROUTED_VIEWS)))
@@ -65,7 +65,7 @@ $(eval $(call stage,dde_top,4_place,flow/place.tcl,$(call PLACE_INPUTS,dde_top) 
 # bank abstract and timing views of the placed bank, one corner a session, for trials of
 # the top ahead of the bank's routing (make abstract)
 $(BUILD)/dde_bank/abstract.inputs: $(BUILD)/dde_bank/$(BANK_ABSTRACT_STAGE).odb flow/abstract.tcl \
-    flow/common.tcl $(SDC_DIR)/dde_bank.func.sdc $(SDC_DIR)/dde_bank.common.sdc FORCE
+    flow/common.tcl $(SDC_DIR)/dde_bank.func.sdc $(SDC_DIR)/dde_bank.common.sdc $(SDC_DIR)/dde_bank.ports.sdc FORCE
 	@sh flow/util/inputs_sum.sh $@ $(filter-out FORCE,$^)
 $(BANK_VIEWS) &: $(BUILD)/dde_bank/abstract.inputs
 	$(call openroad,dde_bank,CORNERS=slow SOURCE_STAGE=$(BANK_ABSTRACT_STAGE),flow/abstract.tcl,abstract_slow)

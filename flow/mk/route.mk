@@ -13,7 +13,7 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
 # the bank's views for the top, written from the routed bank
 views: $(BANK_ROUTED_VIEWS)
 
-ROUTE_INPUTS = $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).common.sdc flow/common.tcl
+ROUTE_INPUTS = $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).common.sdc $(SDC_DIR)/$(1).ports.sdc flow/common.tcl
 TOP_BANK_INPUTS = $(if $(filter dde_top,$(1)),$(BANK_ROUTED_VIEWS))
 
 $(BANK_ROUTED_DIR)/abstract:
@@ -27,14 +27,16 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs | $(call BANK_ROUTED_LINK,$(1)
 	$$(call openroad,$(1),$(call BANK_ROUTED_ENV,$(1)),$(3),$(2))
 endef
 
-# The clock tree stage runs in two sessions: the tree, then everything after it.
+# The clock tree stage runs in three sessions: the tree, the macros' branches and the
+# top's delays on it, then timing repair.
 # cts_stage level,other inputs
 define cts_stage
-$(BUILD)/$(1)/5_cts.inputs: flow/cts.tcl $(2) FORCE
-	@sh flow/util/inputs_sum.sh $$@ flow/cts.tcl $(2)
+$(BUILD)/$(1)/5_cts.inputs: flow/cts.tcl flow/cts_repair.tcl $(2) FORCE
+	@sh flow/util/inputs_sum.sh $$@ flow/cts.tcl flow/cts_repair.tcl $(2)
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.inputs | $(call BANK_ROUTED_LINK,$(1))
 	$$(call openroad,$(1),CTS_STEP=tree $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts_tree)
-	$$(call openroad,$(1),CTS_STEP=repair $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts)
+	$$(call openroad,$(1),CTS_STEP=clock $(call BANK_ROUTED_ENV,$(1)),flow/cts.tcl,5_cts_clock)
+	$$(call openroad,$(1),$(call BANK_ROUTED_ENV,$(1)),flow/cts_repair.tcl,5_cts)
 endef
 
 # Global and detailed route run in a session each, with a script each, so that a

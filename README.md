@@ -42,6 +42,18 @@ share pass; flat timing across both levels fails on one functional-mode path
 into a bank's scan input (-151.0 ps), and the port budgets miss on 16
 figures. Both stand in `signoff/pending`.
 
+**Open at the head, not yet through a whole run.** After V4 the flow changed
+so that the top meets the bank's port budgets and the flow times ports from
+sign-off's reference (run record `runs/t8_top_grt_trial.rst`): the bank's
+timing views carry the budgets and a 100 ps input slew limit, the clock tree
+and global route stages read the SDC once the wires are estimated, hold
+repair keeps the bank's input port nets free, the top repairs setup at
+global route to 45 ps, and the top's M8 straps stand every 5.4 um. Run T8
+took the bank (R9) to its views and stopped the top at global route on a
+fault of the first views, since fixed and not yet rerun. The figures in this
+README still come from R8, T7 and V4; the whole run from a clean checkout
+that the closure needs has not been started.
+
 The flow at the head answers T5's misses: both levels plan with the 25%
 allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
 straps stand astride every bank's centre line and its M8/M9 mesh is at
