@@ -1,0 +1,129 @@
+Hand-off views
+--------------
+
+The chip team receives ``dde_top`` as a hard macro, with the views of
+``dde_bank`` for timing the top with the netlists. ``make handoff`` writes them
+under ``build/handoff/`` from the routed databases, the bank's views and the
+outputs of the ``signoff`` run that already exist. It builds none of them: the
+sources enter checksums (``*.inputs``) and are never prerequisites, so the
+target never starts a flow stage, and a missing source stops it. Each level's
+folder holds a ``README`` that repeats the notes below.
+
+=====================  ==============================  ===================================================
+File                   Level                           Content
+=====================  ==============================  ===================================================
+``LEVEL.gds``          both                            Copy of ``6_final.gds``. The top holds the cell
+                                                       ``dde_bank``, placed eight times
+``LEVEL.lef``          both                            Abstract (bank: ``views/dde_bank.lef``)
+``LEVEL_CORNER.lib``   both                            Timing model, ``CORNER`` slow, fast or typical
+``LEVEL.v``            both                            ``6_final.v``, with scan, the banks as instances
+``LEVEL_TAG.spef``     both                            Sign-off's extraction, ``TAG`` SS, FF or TT
+``sdc/``               both                            ``constraints/LEVEL.*.sdc``
+``scan_chains.txt``    both                            Chain table from ``scan_chains.txt``
+``liberty_vs_flat.txt``  top                           The top's model against flat timing
+``flat_timing.txt``    in ``build/handoff/``           Worst endpoint of each context, mode and corner
+=====================  ==============================  ===================================================
+
+The three SPEF files of a level are one extraction and are identical. The top's
+SPEF holds its own nets, with each bank as an instance, and timing with the
+netlists reads the bank's SPEF once for each bank under its instance path. The
+constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and read only
+where it is installed. The summary of flat timing reads the logs of
+``scripts/flat_timing.sh`` from ``FLAT_TIMING_DIR`` (by default
+``build/verify_routed/flat_timing``).
+
+Top abstract
+~~~~~~~~~~~~
+
+``write_abstract_lef -bloat_occupied_layers`` is run on the top's
+``6_final.odb`` with the bank's abstract loaded. It gives ``VDD`` and ``VSS``
+pins on the M9 straps alone and blocks M1 to M9 over the whole die. The M8 and
+M9 obstructions are therefore replaced by the supply straps of both layers,
+taken from the database, as pin shapes, once the DEF shows that no signal net
+is routed above M7. The step stops unless the pins are the netlist's 659 ports,
+on M5, at the edges and spans of *Floorplan*, section Pins (the ring ports
+within 20 um of the core's west edge, which lies 1.08 um inside the die), the
+obstructions cover M1 to M7, and each supply net has pins on M8 and M9. On the
+signed-off top (run T7) the abstract has 41 ``VDD`` and 42 ``VSS`` straps on
+M8, and 27 and 28 on M9.
+
+Top timing model
+~~~~~~~~~~~~~~~~
+
+``write_timing_model`` is run once for each corner, on ``6_final.odb`` with the
+bank's model of the same corner, sign-off's SPEF and ``dde_top.func.sdc``, read
+with ``::writing_timing_model`` (no port drivers), ``::clock_tree_built`` and
+``::scan_en_free``, so the shift arcs exist. A loaded driver without parasitics
+stops the step. The model has 659 signal pins and the plain input pins ``VDD``
+and ``VSS``, as the bank's models do.
+
+The model must be read with these properties in mind, all measured on the
+top of run T7 with the bank views of run R8:
+
+* The setup and hold constraints of the inputs carry neither the 5% derates nor
+  the clock uncertainty of the SDC. With both removed, STA of the top over the
+  bank's models gives the model's figures to 0.1 ps.
+* The clock-to-output of the fast model is the late arrival at FF. The early
+  arrival of ``dix_data[62]`` is 602.2 ps against the model's 624.8 ps.
+* ``set_load`` on a port does not count on a net with extracted parasitics, so
+  the output tables hold the top's delay at the load they are read at.
+
+Check against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``liberty_vs_flat.txt`` compares the model with flat STA of both signed-off
+netlists (``build/signoff/LEVEL/layout/final.v``) and sign-off's SPEF, set up as
+in ``scripts/flat_timing.tcl``, on 20 ports: the setup (SS) and hold (FF)
+constraint of an input to its first registers and the clock-to-output of an
+output from its last, in both modes. Each sampled port is timed against its
+clock at the port with a delay of 0, once with the SDC and once with its derates
+and uncertainties removed (nominal). The ``scan_en`` port is sampled in shift
+mode only, since ``func`` holds it by case analysis.
+
+The top of run T7 with the bank views of run R8 gave these differences, flat
+less model, over 23 input and 16 output figures in each column:
+
+=========================  ==================  =================
+Arc                        With the SDC (ps)   Nominal (ps)
+=========================  ==================  =================
+Input setup, SS            +58.6 to +355.5     0.0 to +255.2
+Input hold, FF             -51.2 to +36.1      -104.8 to 0.0
+Clock-to-output, SS        +28.1 to +54.3      -7.0 to +4.7
+Clock-to-output, FF        -90.1 to -33.4      -66.1 to -16.8
+=========================  ==================  =================
+
+Where the first registers are the top's own, the input constraints agree in
+nominal to 0.1 ps, and the clock-to-output at SS of the top's own last registers
+agrees to 4.7 ps. The figures with the SDC differ from these by the derates and
+the uncertainty. ``scan_in[38]`` makes the extremes
+at the inputs. Its setup constraint is 239.7 ps nominal against the model's
+-15.5 ps, and its hold constraint -140.9 ps against -36.1 ps, on the path into
+bank 0's ``u_queue.g_entry[3].entry[29]_reg/SI`` that fails flat timing in run
+V4. ``scan_in[157]`` differs by 10.7 and -13.4 ps. At FF the model's late
+clock-to-output lies 16.8 to 66.1 ps after the flat early arrival, the most at
+``s_axis_tready``. A chip-level analysis with this model must therefore add the
+engine's derates and uncertainty, and must not take the fast model's
+clock-to-output as a hold figure. The ports that pass into a bank are timed
+better with the netlists.
+
+Run times
+~~~~~~~~~
+
+On the build of runs R8 and T7, with four threads, the first run of
+``make handoff`` took 5 min 26 s and failed in the check against flat timing,
+where ``scan_en`` was retimed against ``ring_clk``. A second run, of that check
+and the flat timing summary alone, took 3 min 1 s, and a third, after a change
+to the table's layout alone, took 2 min 34 s (152 s for the check) with the same
+figures. The steps took:
+
+=================================  ==========
+Step                               Time (s)
+=================================  ==========
+Copies and GDS check, bank         3
+Scan chain tables                  0
+Copies and GDS check, top          11
+Top abstract                       20
+Top timing models, three corners   159
+Check against flat timing          179
+Flat timing summary                1
+=================================  ==========
