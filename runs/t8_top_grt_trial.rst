@@ -127,3 +127,32 @@ other figures were read through this fault and are not yet a judgement of the
 change; the top must run again to global route before detailed routing. The
 hold miss of -5.9 ps at ``u_bank6/scan_in[1]`` was left by the top's hold
 repair in both stages and is not explained yet.
+
+Second trial on the fixed views
+-------------------------------
+
+The same build folder was run again from the bank's views (rewritten by the
+fixed ``flow/views.tcl``) through the top's clock tree stage, from commit
+``0eff6bd``, 14 threads. Its global route had not finished when this record
+was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Port reference and port paths
+   * - clock tree, before repair
+     -
+     -
+     - ``clk`` -0.4 ps from the mean, port setup -94.6, hold -59.3 ps
+   * - clock tree (``5_cts.rpt``)
+     - -14.5 ps
+     - -12.8 ps
+     - port setup +9.9 ps, port hold -12.8 ps at ``u_bank6/scan_in[8]``
+
+The setup miss is inside the top (T6's tree stage read +6.2 ps). The hold miss
+lies at a bank's scan input, whose hold check the views now raise to the
+budget. As at ``u_bank6/scan_in[1]`` in the first trial, the top's hold repair
+left it unrepaired. Why it does so has not been found yet.
