@@ -58,11 +58,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
   }
 }
-set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
+set_input_delay {*}$core_clock -max $scan_in_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
-set_input_delay {*}$ring_clock -max $scan_budget $ring_scan_in
+set_input_delay {*}$ring_clock -max $scan_in_budget $ring_scan_in
 set_input_delay {*}$ring_clock -min 0 $ring_scan_in
 set_output_delay {*}$ring_clock -max $scan_budget $ring_scan_out
 set_output_delay {*}$ring_clock -min 0 $ring_scan_out

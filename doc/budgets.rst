@@ -75,14 +75,14 @@ carries 4 fF.
    * - ``scan_en``, ``scan_in[13:0]``
      - in
      - ``clk``
-     - 470
+     - 550
      - 5000
      - Top-level scan ports (``scan_en`` at the south edge, the chains at the
        north edge)
    * - ``scan_in[14]``
      - in
      - ``ring_clk``
-     - 470
+     - 550
      - 5000
      - Top-level scan port at the north edge
    * - ``scan_out[13:0]``
@@ -102,10 +102,14 @@ Clock insertion
 ---------------
 
 The top's clock trunk is tapped beside each pair, and the tap feeds both bank
-clock pins and the spine registers of that pair. The tap is balanced to the
-bank's registers through the insertion delay of the bank's timing model. The
-insertion delay therefore falls out of every budget, and what remains between
-a spine register and a bank port register is skew, taken as 30 ps either way.
+clock pins and the spine registers of that pair. Each pair's bank clock
+buffer is set so that the bank's registers arrive at the top's mean clock
+arrival at SS and at FF, through the mean register arrival that each of the
+bank's timing views records (*Clock structure*, section Banks). The insertion
+delay therefore falls out of every budget, and what remains between a spine
+register and a bank port register is skew, taken as 30 ps either way. In the
+clock tree stage of trial T10 the banks stood 6.8 to 16.7 ps before the top's
+mean at SS and from 3.8 ps before to 13.4 ps after it at FF.
 
 Core ports
 ----------
@@ -180,8 +184,23 @@ In shift mode both clocks run at 10,000 ps. The bank takes 5,000 ps outside on
 its scan ports and the top gives its own scan ports 3,000 ps, so the top has
 2,000 ps for the route between the north edge and any bank. In functional mode
 the scan ports carry no data and are constrained only so that no port is left
-untimed. The bank's budget is then the same 470 ps as its core ports and the
-top's is 100 ps, which leaves the top 370 ps for the same route. ``scan_en`` is
+untimed. The bank's budget on its scan outputs is then the same 470 ps as its
+core ports, and on its scan inputs (and ``scan_en``) 550 ps. The top's is
+100 ps, which leaves the top 450 ps for the route from its north edge to a
+bank's scan inputs.
+
+The scan input budget was 470 ps until the closure runs, which left the top
+370 ps for that route. Pair 0 stands at the foot of the die, about 400 um
+from the north edge, and in trial T10 the top's global-route repair, with
+the bank's views carrying the budget, could bring ``u_bank1/scan_in[5]`` to
+no more than +6.0 ps at SS, short of its 45 ps margin. The bank had
+122.6 ps of setup slack left on its own scan input paths at 470 ps (the
+routed bank R9 on its extracted wires; the worst is ``scan_in[0]`` through the
+port buffer and a 166 ps HB4xp67 hold cell into
+``u_queue.g_entry[3].entry[29]_reg/SI``). The budget was therefore moved by
+80 ps to the top, with both levels rebuilt to it. The bank's flow does not
+repair setup from its scan inputs, so its layout does not change with the
+budget, and its slack there falls to about +42 ps. ``scan_en`` is
 held by case analysis in both modes of sign-off, so its budget applies only in
 flow runs that leave it free. Chain 14 of the bank and chain 37 of the top
 hold the ``ring_clk`` flops, and their ports are timed against ``ring_clk``

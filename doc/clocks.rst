@@ -97,6 +97,19 @@ Three flow-only settings apply in every stage from the tree on:
   pattern bars. Most hold misses are scan shift paths from QN straight to SI,
   between registers of different gated subtrees. With buffers alone the
   repair stopped at the resizer's buffer limit (RSZ-0060) after 3,586 cells.
+- At the top, the resizer's hold repair leaves some endpoints at the banks'
+  inputs (RSZ-0064): in T8 it put one HB4xp67 between the top's scan input and
+  its port buffer, and stopped at -12.7 ps. A delay cell after the port buffer
+  would drive the bank's pin and its wire against the 100 ps slew limit of the
+  bank's views. ``mend_hold`` in ``flow/common.tcl`` therefore puts an HB cell,
+  sized to the shortfall, ahead of the buffer that drives each endpoint still
+  under the margin, where the endpoint's setup slack is at least twice the
+  cell's delay plus 30 ps, for up to three rounds, in the clock tree stage.
+  It makes the cells in the database, since ``insert_buffer`` crashed in the
+  detailed placer on the global route's database (a scratch session on trial
+  T9's). On T8's clock tree database a first version, with ``insert_buffer``, took the worst hold
+  slack from -12.8 to +4.5 ps with 14 cells (a scratch session, not a flow
+  stage).
 
 The first stage of the ring node's core reset synchronizer takes ``rst_n``
 from outside, with the port's 470 ps budget counted from the mean arrival of
@@ -210,11 +223,39 @@ The banks' clock pins are taken off ``clk`` before the tree is built, as the
 SRAMs are in the bank. Each pair then gets one BUFx8 in the spine between its
 two clock pins, fed from the point of the trunk or tap trees that makes the
 banks' registers arrive with the top's: at the mean arrival of the top's
-registers less the bank's insertion delay. The insertion delay is the mean of
-the two clock tree path arcs on ``clk`` in the bank's slow view.
+registers less the bank's insertion delay, at SS and at FF. The top's mean is
+the one that the SDC's ``at_mean_arrival`` counts the budgets from
+(``mean_clock_arrival``), which takes the clock gates with the flip-flops and
+stood 9 ps before the flip-flops' own mean at SS in trial T9. The insertion
+delay of each corner is the mean clock arrival at the bank's registers, which
+``flow/views.tcl`` writes as a comment at the head of that corner's view.
+Among the tree points within 80 um, the one whose worse miss over the two
+corners is least is chosen, and the choice is made again from the measured
+arrival up to three times. These arrivals are taken without the SDC's
+derates, since the budgets count from the mean of the early and late
+arrivals.
+
+Run T8 set the branches on the slow corner alone, on late (derated) arrivals,
+against the middle of the two clock tree path arcs, which was 16 ps short of
+the bank's mean at SS. After its clock tree stage the banks' registers arrived
+after the top's mean by 17 to 30 ps at SS and by 15 to 36 ps at FF. That put
+hold misses on every bank input that the top feeds from one of its own input
+ports, down to -12.8 ps at ``u_bank6/scan_in[8]``, which the timing repair did
+not mend (see Timing repair below).
 
 The trunk reaches the last pair last. If it reaches that pair too late to
 meet the target, the common target of the taps is raised until it can.
+
+Bank reset registers
+~~~~~~~~~~~~~~~~~~~~
+
+Each pair's ``bank_rst_n`` register drives both banks' ``rst_n``, whose budget
+counts from the banks' mean. In T7 and T8, pair 3's stood 110 ps after the
+register mean at SS, behind a tap delay, the tree builder's own delays and a
+leaf buffer, and ``rst_n`` into banks 6 and 7 missed its budget (501.5 and
+509.4 ps against 470 in V4). After the banks, each of the four registers is
+taken off its leaf and hung on a BUFx8 of its own beside it, fed from the
+tree point that meets that mean at SS and FF, as the banks are.
 
 ``ring_clk``
 ~~~~~~~~~~~~

@@ -223,9 +223,11 @@ session, because with several corners loaded the fast view gets the slow
 clock-to-output. They read ``dde_bank.func.sdc`` without ``set_driving_cell``,
 which the model would otherwise count into every arc, with propagated clocks,
 and with ``scan_en`` free so that the shift arcs are kept. The clock tree path
-arcs on ``clk`` carry the bank's insertion delay without a port driver, and the
-top places each pair's bank clock buffer from the slow view's arcs. A new bank
-view therefore needs a new top clock tree. The port budgets have been measured
+arcs on ``clk`` carry the earliest and latest register's insertion delay
+without a port driver, and a comment at the head of each view gives the mean
+clock arrival at the bank's registers at that corner, from which the top
+places each pair's bank clock buffer (*Clock structure*, section Banks). A new
+bank view therefore needs a new top clock tree. The port budgets have been measured
 in the eight placed contexts of the signed-off top, and 16 figures miss (run
 V4; *Port budgets of the bank partition*, section Check against the placed
 contexts).

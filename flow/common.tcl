@@ -129,3 +129,78 @@ proc port_reference_report {file stage} {
   }
   close $fh
 }
+
+# repair_timing -hold left endpoints at the top's bank inputs unrepaired (run T8: -12.7 ps
+# at u_bank6/scan_in[8], fed from a top scan input through the port's buffer). A delay
+# cell there would drive the bank's pin and its wire against the view's slew limit, so
+# one goes ahead of the buffer that drives the endpoint, sized to the shortfall, where
+# the endpoint's setup slack allows it. Gives the number of cells added.
+proc mend_hold {margin} {
+  set delays {HB1xp67_ASAP7_75t_R 10 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_R 37}
+  set added 0
+  set skipped {}
+  for {set round 0} {$round < 3} {incr round} {
+    set done {}
+    # the paths go stale once the netlist changes, so they are read first
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      lappend ends [get_full_name [get_property $path endpoint]] [expr {$margin - [get_property $path slack]}]
+    }
+    foreach {name shortfall} $ends {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![string match BUF* [get_property $cell ref_name]] || $name in $done} {
+        continue
+      }
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set setup [get_property $pin slack_max]
+      set master ""
+      dict for {candidate delay} $delays {
+        if {$delay >= $shortfall} {
+          set master $candidate
+          break
+        }
+      }
+      if {$master eq ""} {
+        set master $candidate
+      }
+      if {$setup < 2 * [dict get $delays $master] + 30} {
+        lappend skipped [get_full_name $pin]
+        continue
+      }
+      # Made in the database, beside the buffer: insert_buffer crashed in the detailed
+      # placer's legality check once the global route existed (signal 8, a scratch
+      # session on trial T9's database).
+      set block [ord::get_db_block]
+      set buffer [sta::sta_to_db_inst $cell]
+      set buffer_input [$buffer findITerm [get_property $input lib_pin_name]]
+      set source [$buffer_input getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] mend_hold_$added]
+      set net [odb::dbNet_create $block mend_hold_net_$added]
+      [$delay findITerm A] connect $source
+      [$delay findITerm Y] connect $net
+      $buffer_input disconnect
+      $buffer_input connect $net
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      lappend done $name
+      incr added
+    }
+    if {![llength $done]} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "hold mended with $added delay cells; left for want of setup slack: [lsort -unique $skipped]"
+  return $added
+}

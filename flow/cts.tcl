@@ -186,6 +186,12 @@ if {$step eq "tree"} {
   exit
 }
 
+# The top balances its tree on arrivals without the SDC's derates: the budgets count from
+# the mean of the early and late arrivals, which is the arrival without them. In run T8
+# the branches were set on late arrivals against the bank's underived insertion delay.
+if {$level eq "dde_top"} {
+  unset_timing_derate
+}
 estimate_parasitics -placement
 
 # Timing-driven global placement keeps the buffers it inserts, and the placement step maps
@@ -267,15 +273,15 @@ if {$level eq "dde_top"} {
   }
 }
 
-# late clock arrival at a pin at the slow corner, in ps
-proc clock_arrival {pin} {
+# late clock arrival at a pin at a corner (the slow one unless named), in ps
+proc clock_arrival {pin {corner slow}} {
   sta::worst_slack_scene slow max
   set vertex [lindex [$pin vertices] 0]
   set latest ""
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[string match "* slow *(clock prop)*" [$path tag]] && ($latest eq "" || [$path arrival] > $latest)} {
+    if {[string match "* $corner *(clock prop)*" [$path tag]] && ($latest eq "" || [$path arrival] > $latest)} {
       set latest [$path arrival]
     }
   }
@@ -307,11 +313,11 @@ proc clock_tap {inst} {
   return ""
 }
 
-proc mean_register_arrival {} {
+proc mean_register_arrival {{corner slow}} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend arrivals [clock_arrival $pin]
+      lappend arrivals [clock_arrival $pin $corner]
     }
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -337,14 +343,19 @@ proc tree_outputs {net} {
   return $found
 }
 
-# Hangs macro clock pins on a buffer of their own at x y (um), fed from the point of the
-# tree whose arrival, plus the new buffer and its wire, best meets the target (ps). The
-# estimate of that extra delay is corrected from the measured arrival and the choice
-# made again. Gives the arrival reached.
-set branch_offset 25.0
+# Hangs clock pins on a buffer of their own at x y (um), fed from the point of the tree
+# whose arrival, plus the new buffer and its wire, best meets the target (ps). A target
+# is a dict of corner and arrival; with more than one corner, the point whose worst miss
+# over the corners is least is chosen. The estimate of the extra delay is corrected from
+# the measured arrival at each corner and the choice made again. Gives the slow corner's
+# arrival reached.
+set branch_offset {slow 25.0 fast 15.0}
 set branch_per_um 0.3
-proc hang_branch {name pins x y target} {
+proc hang_branch {name pins x y targets} {
   global branch_offset branch_per_um
+  if {[llength $targets] == 1} {
+    set targets [list slow $targets]
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # only points near by, since a long unbuffered wire has no simple delay
@@ -353,7 +364,11 @@ proc hang_branch {name pins x y target} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $out]] getLocation] buffer_x buffer_y
     set distance [expr {abs($buffer_x / double($dbu) - $x) + abs($buffer_y / double($dbu) - $y)}]
     if {$distance < 80.0} {
-      lappend candidates [list [sta::sta_to_db_net [$out net]] [clock_arrival $out] $distance]
+      set arrivals {}
+      dict for {corner target} $targets {
+        dict set arrivals $corner [clock_arrival $out $corner]
+      }
+      lappend candidates [list [sta::sta_to_db_net [$out net]] $arrivals $distance]
     }
   }
 
@@ -368,11 +383,18 @@ proc hang_branch {name pins x y target} {
   for {set pass 0} {$pass < 3} {incr pass} {
     set chosen ""
     foreach candidate $candidates {
-      lassign $candidate source arrival distance
-      set predicted [expr {$arrival + $branch_offset + $branch_per_um * $distance}]
-      if {$chosen eq "" || abs($predicted - $target) < abs($chosen_predicted - $target)} {
+      lassign $candidate source arrivals distance
+      set predicted {}
+      set miss 0.0
+      dict for {corner target} $targets {
+        dict set predicted $corner [expr {[dict get $arrivals $corner] + [dict get $branch_offset $corner] \
+          + $branch_per_um * $distance}]
+        set miss [expr {max($miss, abs([dict get $predicted $corner] - $target))}]
+      }
+      if {$chosen eq "" || $miss < $chosen_miss} {
         set chosen $source
         set chosen_predicted $predicted
+        set chosen_miss $miss
       }
     }
     if {$chosen in $tried} {
@@ -382,15 +404,24 @@ proc hang_branch {name pins x y target} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $chosen
     estimate_parasitics -placement
-    set actual [clock_arrival $sink]
-    set branch_offset [expr {$branch_offset + $actual - $chosen_predicted}]
-    if {abs($actual - $target) < 5.0} {
+    set actual {}
+    set miss 0.0
+    dict for {corner target} $targets {
+      dict set actual $corner [clock_arrival $sink $corner]
+      dict set branch_offset $corner [expr {[dict get $branch_offset $corner] + [dict get $actual $corner] \
+        - [dict get $chosen_predicted $corner]}]
+      set miss [expr {max($miss, abs([dict get $actual $corner] - $target))}]
+    }
+    if {$miss < 5.0} {
       break
     }
   }
-  puts [format "clock branch %s from %s: arrival %.1f ps, target %.1f ps" \
-    $name [[[$buffer findITerm A] getNet] getName] $actual $target]
-  return $actual
+  set text {}
+  dict for {corner target} $targets {
+    lappend text [format "%s arrival %.1f ps, target %.1f ps" $corner [dict get $actual $corner] $target]
+  }
+  puts "clock branch $name from [[[$buffer findITerm A] getNet] getName]: [join $text {; }]"
+  return [dict get $actual slow]
 }
 
 # macro clock pins left open by the tree step
@@ -418,26 +449,26 @@ foreach ram $open_macros {
   incr index
 }
 
-# Each bank pair on the trunk, early by the bank's own insertion delay: the mean of the
-# clock tree path arcs in its slow-corner view, which is the routed bank's here (see
-# flow/mk/route.mk). If the trunk reaches a pair too late for that, every tap's register
-# tree is delayed by the difference first.
+# Each bank pair on the trunk, early by the bank's own insertion delay: the mean clock
+# arrival at the bank's registers, which its view of each corner records (the routed
+# bank's here, see flow/mk/route.mk). The view's clock tree path arcs give the earliest
+# and the latest register only; in run T8 their middle was 16 ps short of the mean at SS.
+# If the trunk reaches a pair too late for that, every tap's register tree is delayed by
+# the difference first.
 if {$level eq "dde_top"} {
-  set view [open $bank_dir/abstract/dde_bank_slow.lib]
-  set text [read $view]
-  close $view
-  set arcs {}
-  set start [string first {pin("clk")} $text]
-  set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
-  foreach type {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"} $type]
-    if {![regexp $pattern $clock_pin -> value]} {
-      error "no ${type}_clock_tree_path arc on clk in $bank_dir/abstract/dde_bank_slow.lib"
+  set bank_mean {}
+  foreach corner {slow fast} {
+    set file $bank_dir/abstract/dde_bank_$corner.lib
+    set view [open $file]
+    set text [read $view 4096]
+    close $view
+    if {![regexp {register mean clock arrival: clk ([0-9.]+) ps} $text -> value]} {
+      error "no register mean clock arrival in $file"
     }
-    lappend arcs $value
+    dict set bank_mean $corner $value
   }
-  set insertion [expr {([lindex $arcs 0] + [lindex $arcs 1]) / 2.0}]
-  puts [format "bank insertion delay %.1f ps" $insertion]
+  set insertion [dict get $bank_mean slow]
+  puts [format "bank insertion delay %.1f ps at SS, %.1f ps at FF" $insertion [dict get $bank_mean fast]]
 
   # The taps start at their own points of the trunk and carry trees of different depth,
   # so each tap is delayed until the mean of its registers meets the latest tap's. The
@@ -462,7 +493,7 @@ if {$level eq "dde_top"} {
   set target [tcl::mathfunc::max {*}[dict values $tap_mean]]
   foreach pair $pairs {
     set trunk [get_pins clkbuf_trunk_pair$pair/Y]
-    set target [expr {max($target, [clock_arrival $trunk] + $branch_offset + $insertion)}]
+    set target [expr {max($target, [clock_arrival $trunk] + [dict get $branch_offset slow] + $insertion)}]
   }
   puts [format "clock target for every tap %.1f ps" $target]
 
@@ -492,8 +523,13 @@ if {$level eq "dde_top"} {
     puts [format "clock tap %s delayed by %d cells of %.1f ps, %.1f ps wanted" $tap $count $step $wanted]
   }
   estimate_parasitics -placement
-  set register_mean [mean_register_arrival]
-  puts [format "register mean arrival %.1f ps after the taps' delays" $register_mean]
+  # The budgets count from the mean that the SDC's at_mean_arrival takes, over all of the
+  # clock's registers with the clock gates; in run T9 it stood 9 ps before the flip-flops'
+  # mean at SS. The banks and the reset registers are set against it.
+  set register_mean [mean_clock_arrival clk slow]
+  set register_mean_fast [mean_clock_arrival clk fast]
+  puts [format "register mean arrival %.1f ps at SS, %.1f ps at FF after the taps' delays (flip-flops %.1f ps at SS)" \
+    $register_mean $register_mean_fast [mean_register_arrival]]
 
   foreach pair $pairs {
     set pins {}
@@ -504,7 +540,33 @@ if {$level eq "dde_top"} {
       lappend ys [lindex [$pin getAvgXY] 2]
     }
     hang_branch bank_pair$pair $pins $spine_x [expr {[tcl::mathop::+ {*}$ys] / 2.0 / $dbu - 2.0}] \
-      [expr {$register_mean - $insertion}]
+      [dict create slow [expr {$register_mean - $insertion}] \
+        fast [expr {$register_mean_fast - [dict get $bank_mean fast]}]]
+  }
+
+  # Each pair's bank reset register drives both banks' rst_n, whose budget counts from
+  # the banks' mean. In run T7 pair 3's stood 110 ps after the mean at SS on a leaf of
+  # its own, and rst_n missed its budget in banks 6 and 7, so each is hung on the tree
+  # at the registers' mean.
+  foreach pair $pairs {
+    set inst [$block findInst u_spine_pair$pair.bank_rst_n_reg]
+    if {$inst eq "NULL"} {
+      error "no register u_spine_pair$pair.bank_rst_n_reg"
+    }
+    set pin [$inst findITerm CLK]
+    set leaf [$pin getNet]
+    $pin disconnect
+    # a leaf buffer left with no load goes
+    if {![llength [lsearch -all -inline [lmap iterm [$leaf getITerms] {$iterm getIoType}] INPUT]]} {
+      set driver [$leaf getFirstOutput]
+      if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $leaf
+      }
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    hang_branch reset_pair$pair [list $pin] [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}] \
+      [dict create slow $register_mean fast $register_mean_fast]
   }
 }
 

@@ -32,6 +32,9 @@ set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 keep_port_nets
 repair_timing -hold -hold_margin 5
+if {$level eq "dde_top"} {
+  mend_hold 5
+}
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/reports/5_cts_check.rpt

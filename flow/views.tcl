@@ -62,7 +62,7 @@ proc input_budget {pin clock} {
   switch -regexp -- $pin {
     {^(rst_n|req_|dsc_)} { return 470 }
     {^ring_} { return 6000 }
-    {^scan_} { return [expr {$clock eq "clk" ? 470 : 5000}] }
+    {^scan_} { return [expr {$clock eq "clk" ? 550 : 5000}] }
   }
   error "no budget for input $pin"
 }
@@ -102,6 +102,10 @@ foreach line $lines {
   }
   lappend out $line
 }
+# The top balances its tree on the bank's mean register arrival at each corner, which
+# the model's clock tree path arcs (earliest and latest register) do not give.
+set out [linsert $out 1 [format "/* register mean clock arrival: clk %.3f ps, ring_clk %.3f ps */" \
+  [dict get $mean clk] [dict get $mean ring_clk]]]
 set fh [open $view w]
 puts -nonewline $fh [join $out \n]
 close $fh

@@ -296,6 +296,28 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.7%
      - 67,407
      - ``t8_top_grt_trial.rst`` (fault of the views)
+   * - T9
+     - top
+     - clock tree (figures); global route crashed after hold repair
+     - -7.9
+     - -26.1
+     - +4.5
+     - 0
+     - 
+     - 18.8%
+     - 63,182
+     - ``t9_top_clock_balance.rst``
+   * - T10
+     - top
+     - clock tree (figures); global route stopped in hold repair
+     - -8.7
+     - -30.8
+     - +4.5
+     - 
+     - 
+     - 18.8%
+     - 63,162
+     - ``t9_top_clock_balance.rst``
    * - C1
      - both
      - CI steps

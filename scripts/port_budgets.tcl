@@ -37,6 +37,9 @@ set budgets {
   ring_*   {ring_clk 6000 6000}
   scan_*   {clk      470  5000}
 }
+# The scan inputs take 550 ps in func, since the top's route to them runs from the north
+# edge to pair 0; the scan outputs keep 470.
+set scan_input_func_budget 550
 set group_order [dict keys $budgets]
 
 # The SDC's uncertainty on both clocks. The bank's own output checks count it
@@ -281,6 +284,9 @@ foreach bank $banks {
     set clock [port_clock $port]
     set direction [get_property $port_pin direction]
     set budget [expr {$check eq "hold" ? 0 : [lindex [dict get $budgets $group] [expr {$mode eq "func" ? 1 : 2}]]}]
+    if {$check eq "setup" && $mode eq "func" && $group eq "scan_*" && $direction eq "input"} {
+      set budget $scan_input_func_budget
+    }
     dict lappend results $bank,$group,ports $port
 
     # leaf pins of the flat net, inside the bank and outside it

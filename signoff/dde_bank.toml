@@ -42,7 +42,7 @@ output_ns = [0.0, 0.470]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]

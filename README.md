@@ -44,15 +44,20 @@ figures. Both stand in `signoff/pending`.
 
 **Open at the head, not yet through a whole run.** After V4 the flow changed
 so that the top meets the bank's port budgets and the flow times ports from
-sign-off's reference (run record `runs/t8_top_grt_trial.rst`): the bank's
-timing views carry the budgets and a 100 ps input slew limit, the clock tree
-and global route stages read the SDC once the wires are estimated, hold
-repair keeps the bank's input port nets free, the top repairs setup at
-global route to 45 ps, and the top's M8 straps stand every 5.4 um. Run T8
-took the bank (R9) to its views and stopped the top at global route on a
-fault of the first views, since fixed and not yet rerun. The figures in this
-README still come from R8, T7 and V4; the whole run from a clean checkout
-that the closure needs has not been started.
+sign-off's reference (run records `runs/t8_top_grt_trial.rst` and
+`runs/t9_top_clock_balance.rst`): the bank's timing views carry the budgets,
+a 100 ps input slew limit and the bank's mean register arrival at each
+corner; the clock tree and global route stages read the SDC once the wires
+are estimated; the top sets each bank pair's clock and each pair's bank reset
+register against the mean clock arrival at SS and FF; hold repair keeps the
+bank's input port nets free, and at the top a last step puts delay cells
+ahead of the port buffers where the resizer stops; the top repairs setup at
+global route to 45 ps; the bank's functional budget on its scan inputs is
+550 ps; and the top's M8 straps stand every 5.4 um. Trials T8 to T10 took the
+top to its clock tree stage (T10: -8.7 ps setup, +4.5 ps hold) and into
+global route. The figures in this README still come from R8, T7 and V4: the
+whole run from a clean checkout that the closure needs is under way (bank and
+top to global route in one session, the rest in the next, from one commit).
 
 The flow at the head answers T5's misses: both levels plan with the 25%
 allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
