@@ -20,7 +20,16 @@ Deliverables
 ``make final`` takes both levels through the clock tree, routing, the repair on
 extracted wires and fill, ``make gds`` writes the layouts and ``make views``
 the bank's views. Every stage of the top reads the routed bank's views, which
-any target of the top therefore builds first.
+any target of the top therefore builds first. ``make signoff`` runs the
+``signoff`` command on both levels and the project's checks on the routed
+netlists, and ``make handoff`` then gathers what the chip team receives under
+``build/handoff/dde_top`` and ``build/handoff/dde_bank``: the GDS, the LEF
+abstract, the Liberty models at SS, FF and TT, the final netlist, sign-off's
+SPEF, the sign-off constraints and the scan chain table of each level, with
+the top's model compared against flat timing and the flat timing summary
+(*Hand-off views*). The top's abstract has its pins where *Floorplan*,
+section Pins, places them, obstructions on M1 to M7 and the M8 and M9
+supply straps as pins.
 
 =============================  =====  ======================================================
 File in ``build/LEVEL/``       Level  Content
@@ -151,7 +160,27 @@ cycles after a shorter pulse, and the DRAM-index link synchronizes ``rst_n``
 separately. Every ring node synchronizes the core reset into the ring
 domain and refuses accesses while the core is in reset. Either reset can be
 asserted alone, and the cycles at which the ports settle and accept traffic
-again are given in *Interface of the Celesta-DDE engine*, section Resets.
+again are given in *Interface of the Celesta-DDE engine*, section Resets. In
+short, counting edges of the port's own clock from the first one that samples
+the reset low or high:
+
+=====================================  ===========================================  =====================================
+Port                                   ``rst_n`` low alone                          ``ring_rst_n`` low alone
+=====================================  ===========================================  =====================================
+``s_axis_tready``                      no beat accepted from edge 2; rises within   unaffected
+                                       320 cycles of the release, once every bank
+                                       has swept its 256 buckets
+``match_valid``                        low from edge 8 at the latest                unaffected
+``dix_valid``, ``dix_ready``           low from edge 8 at the latest;               unaffected
+                                       ``dix_ready`` rises within 8 cycles of the
+                                       release, and no ``dix_credit`` counts while
+                                       it is low
+``ring_out_frame``, ``ring_out_data``  frames still pass; every access refused      ``ring_out_frame`` low from edge 4;
+                                                                                    the frame on the ring is lost; a
+                                                                                    frame starting at edge 2 after the
+                                                                                    release or later is taken
+``scan_out``                           follows the chains (no reset on scan flops)  follows the chains
+=====================================  ===========================================  =====================================
 
 Power
 -----
@@ -249,10 +278,20 @@ The open items stand in ``signoff/pending``, all of them open.
 * The latency, scan shift, four-state and SLVT checks pass on both
   signed-off levels (run V4).
 
+* Area left unused by the floorplan: the foot band beside the spine has
+  held no cells since run P5, where the front end and the merge unit
+  settle at the foot and in the lower spine without a fence; the top's own
+  cells fill 19.4% of the core less the banks in T6 (18.8% after the clock
+  tree in trial T10), against the partitions' 56%. The die is set by the
+  eight banks and the channels between them, not by the top's logic.
+
 These limits follow from the flow itself:
 
-* No abstract or timing model of ``dde_top`` is written, and top timing rests
-  on the bank's views until flat timing runs on routed parasitics.
+* The top's Liberty model, written by ``write_timing_model`` with the banks'
+  models, holds scalar checks at its pins. On T7 it read up to 255 ps more
+  input setup than flat timing on ``scan_in[38]`` (*Hand-off views*), so the
+  chip should time the engine's ports with the netlists and SPEF where a
+  figure is close.
 * Each SPEF is one extraction, read for every corner.
 * The SRAM views are typical only and their cells are empty in the GDS.
 * Flat timing of shift mode leaves ``scan_en`` free, because OpenSTA passes no

@@ -20,7 +20,7 @@ VERIFY_STEPS = verify-slvt verify-four-state verify-latency verify-flat-timing v
 # the top first, then the bank, netlists or databases
 SLVT_FILES ?= $(VERIFY_TOP_NETLIST) $(VERIFY_BANK_NETLIST)
 
-.PHONY: verify verify-latency verify-scan verify-four-state verify-flat-timing verify-budgets verify-slvt verify-selftest
+.PHONY: budget-table verify verify-latency verify-scan verify-four-state verify-flat-timing verify-budgets verify-slvt verify-selftest
 
 verify-latency:
 	scripts/latency_netlist.sh --top $(VERIFY_TOP_NETLIST) --bank $(VERIFY_BANK_NETLIST) --out $(VERIFY_OUT)/latency
@@ -55,6 +55,14 @@ verify-selftest:
 	scripts/port_budgets.sh --selftest --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST) \
 	  --out $(VERIFY_OUT)/port_budgets_selftest
 	python3 scripts/slvt_share.py --selftest
+	python3 scripts/budget_table.py --selftest
+
+# the budgets document's table of figures, from the port budget check of a routed run
+BUDGET_RUN ?=
+budget-table:
+	test -n "$(BUDGET_RUN)" || { echo "name the run: BUDGET_RUN=NAME"; exit 1; }
+	python3 scripts/budget_table.py --ports $(BUILD)/verify_routed/port_budgets --run $(BUDGET_RUN) \
+	  --out doc/budget_figures.rst
 
 # every check runs, and the last line counts the passed and failed ones
 verify:
