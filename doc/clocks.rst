@@ -127,6 +127,9 @@ Setup at the slow corner came out 30 to 40 ps worse on the extracted layout
 than on the global route's estimate, so the repair after global routing works
 to a setup margin of 25 ps and a slew margin of 20% in the bank and 40% at the
 top, where three pins of T3 stood over the limit on the extracted wires. The
+hold repair that follows costs setup, so setup is repaired again when it falls
+below 15 ps in the bank or 25 ps at the top (in the bank's first attempt at
+the whole run W1, hold repair took it from +25.2 to +3.6 ps). The
 top's ECO stage also swaps the driver of each net over the slew limit to a
 faster threshold voltage (R to L to SL), without moving a cell.
 

@@ -51,7 +51,10 @@ estimate_parasitics -global_routing
 # At the top they read 27 ps worse for setup (run T6: +2.2 ps here, -24.5 ps extracted),
 # so the top repairs to 45 ps here and leaves the ECO a small fix.
 set setup_margin [dict get {dde_bank 25 dde_top 45} $level]
-set setup_floor [dict get {dde_bank 0.0 dde_top 25.0} $level]
+# In the bank, hold repair took setup from +25.2 to +3.6 ps in the first attempt at the
+# whole run W1, which stopped there; R9 had lost 12.7 ps from this stage to sign-off. The
+# bank's floor is therefore 15 ps.
+set setup_floor [dict get {dde_bank 15.0 dde_top 25.0} $level]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 12
@@ -63,7 +66,7 @@ estimate_parasitics -global_routing
 
 # Hold repair took the top's setup from -17.9 to -59.1 ps (run T1), and a second setup
 # pass on that database brought it back to -15.3 ps, so setup is repaired again where it
-# misses after hold repair, or at the top where it falls below its floor.
+# falls below its floor (15 ps in the bank, 25 ps at the top).
 if {[sta::worst_slack_scene slow max] * 1e12 < $setup_floor} {
   repair_timing -setup -setup_margin [expr {$setup_floor + 10}] -repair_tns 100
   global_route -start_incremental
