@@ -318,6 +318,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 18.8%
      - 63,162
      - ``t9_top_clock_balance.rst``
+   * - W1 bank
+     - bank
+     - ``SIGNOFF PASS dde_bank`` (part A of the whole run)
+     - +9.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 54.5%
+     - 21,208
+     - ``w1_whole_run.rst``
    * - C1
      - both
      - CI steps

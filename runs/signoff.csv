@@ -1,19 +1,19 @@
 name,figure,value
 dde_bank,bench_bytes_per_cycle,16
 dde_bank,bench_cycles,25456
-dde_bank,cell_area_um2,3213.15
+dde_bank,cell_area_um2,3182.74
 dde_bank,core_area_um2,10132.3
 dde_bank,die_area_um2,10573.4
 dde_bank,excepted_endpoints,316
 dde_bank,exceptions,5
-dde_bank,hold_slack_ns,0.007211
+dde_bank,hold_slack_ns,0.005887
 dde_bank,max_delays_ns,0.941
 dde_bank,period_ns,0.941
-dde_bank,power_mw,23.6118
-dde_bank,setup_slack_ns,0.015548
+dde_bank,power_mw,23.6071
+dde_bank,setup_slack_ns,0.009893
 dde_bank,synth_cells,15307
 dde_bank,timed_endpoints,18374
-dde_bank,wire_length_um,119822
+dde_bank,wire_length_um,119310
 dde_top,bench_bytes_per_cycle,16
 dde_top,bench_cycles,25456
 dde_top,cell_area_um2,9534.69

@@ -1,0 +1,97 @@
+Run W1: the whole run from a clean checkout
+===========================================
+
+What is run
+-----------
+
+``make signoff`` of commit ``13be637`` from a clean clone of main with an empty
+``build/`` (a link to a folder under /var/cache, not committed), in two
+sessions with ``build/`` kept between them, because the top alone takes
+about five hours to its GDS:
+
+- Part A, session of 2026-12-24, started 18:51 UTC: ``make THREADS=8 views``
+  (the bank from synthesis to its GDS and its three timing views), then
+  ``make SIGNOFF_CORES=4 SIGNOFF_ARGS=--record signoff-dde_bank`` beside
+  ``make THREADS=14 build/dde_top/5_1_grt.odb`` (the top from synthesis to
+  global route).
+- Part B, the next session: ``make THREADS=14 SIGNOFF_CORES=14
+  SIGNOFF_ARGS=--record signoff`` in the same clone and build. The bank's
+  stages are up to date by the content of their inputs and do not run again;
+  its sign-off runs again; the top continues from global route to its GDS and
+  sign-off; then the netlist checks on the routed levels and the floorplan
+  check.
+
+A first attempt from commit ``33b90c7``, started 18:11, was stopped in the
+bank's detailed route: at global route its hold repair had taken setup from
++25.2 to +3.6 ps, and the bank then had no second setup pass. Commit
+``13be637`` adds one below 15 ps, and the run started again from an empty
+build.
+
+Part A: the bank
+----------------
+
+Wall time from the start to the views: 46 min (8 threads); the sign-off run
+took 16 min on 4 cores. ``signoff run signoff/dde_bank.toml --record`` ended
+``SIGNOFF PASS dde_bank: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with the lock compared (2 of 2 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W1
+     - R8
+     - Source
+   * - Setup at SS (ps)
+     - +9.9
+     - +15.5
+     - sign-off, ``slack``
+   * - Hold at FF (ps)
+     - +5.9
+     - +7.2
+     - sign-off, ``slack``
+   * - Static IR drop, VDD / VSS (% of 0.7 V; limit 1%)
+     - 0.47 / 0.45
+     - 0.37
+     - sign-off, ``ir``
+   * - Power at TT (mW)
+     - 23.6
+     - 23.6
+     - sign-off, ``power``
+   * - Cell area (um2)
+     - 3,182.7
+     - 3,213.2
+     - sign-off, ``record``
+   * - Cells, utilization of the core less macros
+     - 21,208, **54.5%**
+     - 55.1%
+     - ``reports/6_final.rpt``
+   * - Global route: setup, hold (ps)
+     - +25.3, +7.4
+     - 
+     - ``reports/5_1_grt.rpt``, after the second setup pass
+   * - Router markers after detailed route
+     - 0
+     - 0
+     - ``logs/5_2_route.log``
+
+The routed utilization, 54.5%, lies under the window of 55.0% to 57.0% of
+*Celesta-DDE engine specification*, section Floorplan, so the floorplan check
+of part B will fail on it. The outline is the frozen one, and the cells after repair
+came out 31 um2 smaller than in R8; no lever of the flow sets the cell area
+to a tenth of a point. It stands in ``signoff/pending`` as
+``bank_utilization``.
+
+The bank's views give the register mean clock arrival as 232.8 ps at SS,
+146.6 ps at FF and 177.6 ps at TT on ``clk`` (49.7, 31.6 and 38.0 ps on
+``ring_clk``); each raises 674 check values to the budgets.
+
+Part A: the top to global route
+-------------------------------
+
+Started at 19:37 on the bank's views, 14 threads. Placement took 611 s
+(57,779 cells, 17.2% of the core less the banks). The clock step hung the
+bank pairs at -5.8 to +11.7 ps from their target at SS and -2.7 to +19.3 ps
+at FF, and the reset registers at -5.3 to +16.4 ps at SS and +1.8 to +15.2 ps
+at FF. The figures of the clock tree and global route stages are added below
+when they exist.

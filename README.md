@@ -55,9 +55,13 @@ ahead of the port buffers where the resizer stops; the top repairs setup at
 global route to 45 ps; the bank's functional budget on its scan inputs is
 550 ps; and the top's M8 straps stand every 5.4 um. Trials T8 to T10 took the
 top to its clock tree stage (T10: -8.7 ps setup, +4.5 ps hold) and into
-global route. The figures in this README still come from R8, T7 and V4: the
-whole run from a clean checkout that the closure needs is under way (bank and
-top to global route in one session, the rest in the next, from one commit).
+global route. The figures in this README still come from R8, T7 and V4. The
+whole run from a clean checkout that the closure needs, W1 from commit
+`13be637`, is split over two sessions (`runs/w1_whole_run.rst`): its bank
+ends `SIGNOFF PASS dde_bank` (+9.9 ps setup, +5.9 ps hold, 0.47% IR drop) at
+54.5% utilization, under the specification's 55.0% to 57.0%, which stands in
+`signoff/pending`; its top was taken to global route in the same session and
+continues, with sign-off of the top and the netlist checks, in the next.
 
 The flow at the head answers T5's misses: both levels plan with the 25%
 allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
