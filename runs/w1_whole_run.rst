@@ -93,5 +93,15 @@ Started at 19:37 on the bank's views, 14 threads. Placement took 611 s
 (57,779 cells, 17.2% of the core less the banks). The clock step hung the
 bank pairs at -5.8 to +11.7 ps from their target at SS and -2.7 to +19.3 ps
 at FF, and the reset registers at -5.3 to +16.4 ps at SS and +1.8 to +15.2 ps
-at FF. The figures of the clock tree and global route stages are added below
-when they exist.
+at FF.
+
+The clock tree stage took 32 min (the three sessions, 14 threads, with a CI
+trial beside it). After repair, ``reports/5_cts.rpt`` reads setup +5.9 ps at
+SS (TNS 0) and hold +4.9 ps at FF, with 3,798 hold cells and none added by
+``mend_hold``. ``reports/5_cts_ports.rpt`` reads the ``clk`` reference
+register 0.2 ps before the mean at SS and 0.3 ps after it at FF, port setup
++7.9 ps (``dix_valid``) and port hold +7.7 ps. The same stage read -14.5 ps
+and -12.8 ps in T8.
+
+Global route started at 20:34. Its figures, and everything after it, belong
+to part B.
