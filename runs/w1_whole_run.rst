@@ -103,5 +103,9 @@ register 0.2 ps before the mean at SS and 0.3 ps after it at FF, port setup
 +7.9 ps (``dix_valid``) and port hold +7.7 ps. The same stage read -14.5 ps
 and -12.8 ps in T8.
 
-Global route started at 20:34. Its figures, and everything after it, belong
-to part B.
+Global route started at 20:34. By 21:02 it had routed, read -46.6 ps of
+setup before repair (TNS -1,823 ps), and its setup repair, aimed at 45 ps,
+stopped at +22.4 ps with the worst endpoint at the output ``dix_data[58]``;
+the bank scan inputs, which limited T9 and T10 at +18.8 and +6.0 ps, no
+longer bind. The hold repair was running when this record was written; the
+stage's end, and everything after it, belong to part B.
