@@ -98,6 +98,33 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# One tie cell for each load of a TIEHI, placed by the global placer beside its load.
+# Synthesis leaves one TIEHI for the constant 1 that the top drives into dsc_data[63] of
+# every bank and behind match_data[47]; its net crossed the die to the eight bank pins,
+# at up to 2.2 ns of slew against the 100 ps that the bank's views allow at their inputs
+# (run W1, and sign-off's electrical check on the top of run T7 with W1's bank views).
+# The TIELO cells drive only the scan_out placeholders, which the scan step removes.
+set tiehi_cell [get_lib_cells */TIEHIx1_ASAP7_75t_L]
+set tiehi_lib [get_name [get_property [lindex $tiehi_cell 0] library]]
+repair_tie_fanout -separation 0.5 $tiehi_lib/TIEHIx1_ASAP7_75t_L/H
+# The copies take their loads' names (u_bank0_2 and so on), which the top's scripts would
+# read as banks, and stand where no row lies beside a bank pin; they are renamed and left
+# to the global placer.
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TIEHIx1_ASAP7_75t_L"} {
+    $inst rename tiehi_$ties
+    $inst setPlacementStatus NONE
+    set net [[$inst findITerm H] getNet]
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads != 1} {
+      error "tie cell tiehi_$ties drives $loads loads"
+    }
+    incr ties
+  }
+}
+puts "tie cells: $ties TIEHIx1_ASAP7_75t_L, each with one load"
+
 # spine pair registers beside their pair, the DRAM link FIFO at the north end of the spine
 proc fence {name x0 y0 x1 y1 pattern} {
   set block [ord::get_db_block]

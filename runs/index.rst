@@ -329,6 +329,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 54.5%
      - 21,208
      - ``w1_whole_run.rst``
+   * - T11
+     - top
+     - placement (trial at 2 threads)
+     - -16.4
+     - -572.0
+     - +10.8
+     - 
+     - 
+     - 17.2%
+     - 57,882
+     - ``t11_top_tie_fanout.rst``
    * - C1
      - both
      - CI steps

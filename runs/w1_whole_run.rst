@@ -107,5 +107,37 @@ Global route started at 20:34. By 21:02 it had routed, read -46.6 ps of
 setup before repair (TNS -1,823 ps), and its setup repair, aimed at 45 ps,
 stopped at +22.4 ps with the worst endpoint at the output ``dix_data[58]``;
 the bank scan inputs, which limited T9 and T10 at +18.8 and +6.0 ps, no
-longer bind. The hold repair was running when this record was written; the
-stage's end, and everything after it, belong to part B.
+longer bind. The hold repair was still running when the session stopped, so
+the stage wrote no database, and part B ran it again from its start.
+
+Part B: the top from global route
+---------------------------------
+
+Session of 2026-12-24, started 21:49 UTC; ``make THREADS=14 SIGNOFF_CORES=14
+SIGNOFF_ARGS=--record signoff`` started at 21:52 in the same clone and build.
+The bank's stages were up to date by content. Its sign-off ran again in
+2 min 30 s and ended ``SIGNOFF PASS dde_bank`` with the figures of part A.
+
+Global route of the top, run again from the clock tree database, took
+4,238 s (70.6 min) at 14 threads and repeated part A's figures where both
+reached them: -46.6 ps before repair, +22.4 ps after setup repair at
+``dix_data[58]``. Hold repair then found 2,795 endpoints under its margin
+and ended at +11.8 ps, which took setup back to -1.0 ps (TNS -1.0 ps) at the
+output ``dix_data[42]``. ``reports/5_1_grt.rpt``: 67,378 cells, 19.7% of the
+core less the banks, hold +11.0 ps at FF; global route overflow 0 on every
+layer. ``reports/5_1_grt_ports.rpt`` reads the ``clk`` reference register
+0.2 ps before the mean at SS and 0.3 ps after it at FF, port setup -1.0 ps
+at ``dix_data[42]`` and port hold +12.2 ps.
+
+``reports/5_1_grt_drv.rpt`` lists eight slew violations, one at
+``dsc_data[63]`` of each bank, from 886 ps at ``u_bank0`` to 1,882 ps at
+``u_bank7`` against the 100 ps that the bank's views allow at their inputs.
+The same eight pins stood in the placement report at up to 3.0 ns. All eight
+are on one net, driven by the single ``TIEHIx1_ASAP7_75t_L`` that synthesis
+left for the constant 1 that the top drives into every bank's
+``dsc_data[63]`` (and, through a buffer, to ``match_data[47]``); the
+resizer's design repair at placement and global route left that net as it
+was. The bank views of part A are the first with a slew limit on the bank's
+inputs, and T7's top, built against R8's views, had none to report. The
+placement and global route reports of trial T8 hold the same eight lines,
+and were not read then.
