@@ -163,7 +163,7 @@ The M6 pitch is set by the top's drop analysis, not by the bank's own drop.
 That analysis joins the bank's whole current to the centre point of each of
 its M6 supply pins (run I1), so twice as many pins halve the current at each
 point; in a scratch analysis of the new floorplan the worst bank node of the
-top fell by about a third with the pins alone (see the top's `Power grid`_).
+top fell by about a third with the pins alone (section Top level, Power grid).
 
 Signals route on M2 to M6 and the clock on M4 to M6. The top has M7 above the
 bank.
@@ -262,6 +262,17 @@ between a unit's registers is mapped in with them. Without this, the link
 FIFO's counter and credit logic stayed where the unfenced global placement had
 left it, about 220 um south of its registers, and a path from ``credits`` to
 ``fifo_count`` carried 360 ps of repeaters (runs P5 and R1).
+
+Synthesis leaves one ``TIEHIx1_ASAP7_75t_L`` for the constant 1 that the top
+drives into ``dsc_data[63]`` of every bank and, through a buffer, to
+``match_data[47]``. On one net that tie fed eight bank pins up the whole die,
+at up to 2.2 ns of slew against the 100 ps that the bank's views allow at
+their inputs (run W1). Once the banks stand, the floorplan stage therefore
+gives each load of a TIEHI a tie cell of its own, names the copies
+``tiehi_N`` and leaves them to the global placer, which sets each beside its
+load, and it stops if a tie cell drives more or less than one load (trial
+T11). The TIELO cells drive only the placeholders of unused ``scan_out``
+ports, which the scan step removes (section Scan chains).
 
 The foot band is where the floorplan reserves room for the front end and the
 merge unit, but placement does not hold them in it. The global placer keeps

@@ -228,6 +228,21 @@ The top's chain 37 and each bank's chain 14 (top bits 52, 67, 82, 97, 112, 127,
 The tester runs both clocks at 10 ns with ``scan_en`` high. An own port that
 no chain needs is wired straight from ``scan_in`` to ``scan_out``.
 
+Chain lengths in run W1, from the chain lists that the placement stage wrote
+(``make handoff`` gathers them in ``build/handoff/LEVEL/scan_chains.txt``):
+
+=======================  ============  ============  ==========================
+Top chains               Holds         Clock         Flops a chain
+=======================  ============  ============  ==========================
+0 to 36                  top flops     ``clk``       306 or 307 (11,357 in all)
+37                       top flops     ``ring_clk``  84
+38 + 15b + k, k 0 to 13  bank b        ``clk``       303 or 304
+38 + 15b + 14            bank b        ``ring_clk``  82
+=======================  ============  ============  ==========================
+
+A bank holds 4,326 scan flops and the top 11,441 of its own, so a shift of the
+longest chain takes 307 cycles of the 10 ns tester clock.
+
 The chain list ``build/LEVEL/scan_chains.txt`` has a line
 ``chain N clock C length L in scan_in[N] out scan_out[N]`` for each chain of own
 flops, followed by its flops from scan-in to scan-out by database name, and a
