@@ -7,9 +7,10 @@ eight times in four pairs mirrored across a central spine. The floorplan stage
 solves the outline from each netlist: at RTL freeze the top die is
 301.428 x 452.250 um and a bank 111.888 x 94.500 um (*Celesta-DDE engine
 specification*, section RTL freeze). The protocols behind the ports are given in *Interface of
-the Celesta-DDE engine*. Both levels pass the ``signoff`` command (bank run
-R8, top run T7); the project's flat timing across both levels and the port
-budgets still miss (run V4, below). Slack, power, IR drop and clock insertion
+the Celesta-DDE engine*. The bank passes the ``signoff`` command in the whole
+run W1 and the top last passed it in run T7, against the older bank views of
+R8; the top of W1 cannot pass it as built, and the project's flat timing
+across both levels and the port budgets missed on R8 and T7 (run V4, below). Slack, power, IR drop and clock insertion
 are recorded in *Runs*.
 
 Deliverables
@@ -281,17 +282,23 @@ Known limits
 
 The open items stand in ``signoff/pending``, all of them open.
 
-* The bank passes its whole sign-off run (run R8) at 55.1% utilization on
-  the outline of RTL freeze.
-* The top passes its whole sign-off run (run T7) with +5.3 ps of setup,
-  +5.7 ps of hold and 1.99% of static IR drop on VSS against 2%; its last
-  repairs are threshold-voltage swaps on the routed layout.
-* Flat timing with extracted parasitics fails on one functional-mode path,
-  -151.0 ps from ``scan_in[38]`` to a scan input in bank 0, most of it the
-  bank's own hold delay cell on its scan input, and the port budgets miss on
-  16 figures (run V4).
-* The latency, scan shift, four-state and SLVT checks pass on both
-  signed-off levels (run V4).
+* The bank of the whole run W1 passes its sign-off run, with ``--record`` and
+  with ``--release`` (+9.9 ps setup, +5.9 ps hold, 0.47% IR drop), at 54.5%
+  utilization against the specification's 55.0% to 57.0%.
+* The top of W1 cannot pass sign-off's electrical check: one tie cell drives
+  the constant 1 into ``dsc_data[63]`` of all eight banks, at up to 2.2 ns of
+  slew against the bank views' 100 ps. The top's floorplan at the head gives
+  each load its own tie (trial T11); that top has not been built to sign-off.
+* The last top to pass sign-off is T7 (+5.3 ps setup, +5.7 ps hold, 1.99% of
+  static IR drop on VSS against 2%, threshold-voltage swaps on the routed
+  layout as its last repairs), built against the bank views of R8, which had
+  no input slew limit.
+* Flat timing with extracted parasitics failed on R8 and T7 on one
+  functional-mode path, -151.0 ps from ``scan_in[38]`` to a scan input in
+  bank 0, and the port budgets missed on 16 figures (run V4). The flow has
+  changed for both since; neither has been measured on W1 yet.
+* The latency, scan shift, four-state and SLVT checks pass on R8 and T7
+  (run V4); they have not yet run on W1.
 
 * Area left unused by the floorplan: the foot band beside the spine has
   held no cells since run P5, where the front end and the merge unit

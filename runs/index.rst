@@ -329,6 +329,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 54.5%
      - 21,208
      - ``w1_whole_run.rst``
+   * - W1 top
+     - top
+     - detailed route, 41 markers; repair and sign-off running
+     - -1.0
+     - -1.0
+     - +11.0
+     - 0
+     - 41
+     - 19.7%
+     - 67,378
+     - ``w1_whole_run.rst`` (global route figures)
    * - T11
      - top
      - placement (trial at 2 threads)

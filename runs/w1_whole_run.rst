@@ -141,3 +141,26 @@ was. The bank views of part A are the first with a slew limit on the bank's
 inputs, and T7's top, built against R8's views, had none to report. The
 placement and global route reports of trial T8 hold the same eight lines,
 and were not read then.
+
+Beside the top's detailed route, ``signoff run signoff/dde_bank.toml
+--release`` ran on the bank of W1 in the same clone (1 core, 63 min, its own
+``--out``) and ended ``SIGNOFF PASS dde_bank: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with the record check against the
+figures that part B had just recorded.
+
+Detailed route of the top started at 23:13 and took 13,226 s (3 h 40 min) at
+14 threads, against 2 h 47 min for T6, with a peak of 26.6 GB. It ended its 15
+passes with 41 router markers (``reports/5_2_route.rpt``): 13 metal spacing,
+12 end-of-line keep-out, 9 shorts, 5 cut spacing and 2 end-of-line spacing,
+16 of them on M3 and 10 on M4, all but four between x = 147 and 166 um at
+y = 422 to 424 um, where the clock nets of the link FIFO's entries meet the
+spine's wires at the north end of the spine (the other four at x = 175 to 178 um,
+at y = 190 and 422 um). T6 had none after the same 15 passes. The marker
+repair stage (``flow/route_fix.tcl``) started at 02:45 on these 41 markers.
+
+The rest of part B (marker repair, ECO, final database and GDS of the top,
+its sign-off run, the netlist checks and the floorplan check) was still
+running when this record was last committed. Since the top was built from
+commit ``13be637``, its sign-off run cannot pass the electrical check: trial
+T11 (``t11_top_tie_fanout.rst``) shows sign-off counting the slew of the
+top's one tie net at every bank's ``dsc_data[63]``.

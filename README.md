@@ -14,113 +14,92 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-Figures come from the runs named in each row: R8 (the bank on the freeze
-outline, from floorplan to its whole sign-off run, flow of commits `3494477`
-to `e75e7be`), T6 (the top on the freeze outline, from floorplan to GDS
-against R8's views, flow of commits `3494477` to `46b67b7`), T7 (T6's routed
-top through the ECO stage of commit `6fb329b`, to GDS and its whole sign-off
-run), V4 (the project's checks on R8 and T7), T3, T5, V3, B1 and I1 (earlier
-top runs and checks, named where used), all on the RTL of commit `009c02b`,
-the last to change it.
+**Release 1.0 is not signed off.** One whole run, W1, is under way:
+`make signoff` of commit `13be637` from a clean clone with an empty `build/`
+(a link under /var/cache), split over two sessions with `build/` kept between
+them, because the top alone takes more than seven hours to its sign-off
+(`runs/w1_whole_run.rst`). The table below gives W1's figures where W1 has
+measured them, and names the earlier run of every other figure.
 
-Both levels are **signed off by `signoff`**: run R8 ends
-`SIGNOFF PASS dde_bank` (27 checks, +15.5 ps setup, +7.2 ps hold, 0.37% IR
-drop, 55.1% utilization; `runs/r8_bank_freeze.rst`), and run T7 ends
-`SIGNOFF PASS dde_top` (29 checks, from commit `6fb329b`; +5.3 ps setup,
-+5.7 ps hold, port skew 36.0 ps against 47.05 ps, IR drop 1.70% VDD and
-1.99% VSS against 2%, 0 router markers, DRC and LVS as the command runs
-them; `runs/t7_top_port_eco.rst`). T7 is T6's routed top with threshold-
-voltage swaps alone: the ECO stage now reads the extracted wires before the
-SDC, whose port budgets count from the mean clock arrival when it is read
-(T6's ECO had counted from a register 41 ps later than sign-off's, which hid
-an output setup miss of -8.8 ps and an input hold miss of -1.0 ps), and
-swaps port-register clock buffers and hold-path cells.
+- **The bank of W1 is signed off**: `SIGNOFF PASS dde_bank` (28 checks, lock
+  compared, `--record`), and `signoff run --release` on the same databases
+  passes too (29 checks). Its routed utilization, 54.5%, lies under the
+  specification's 55.0% to 57.0%, a miss of the project's floorplan check,
+  listed in `signoff/pending` as `bank_utilization`.
+- **The top of W1** has been through placement, clock tree, global route and
+  15 passes of detailed route (3 h 40 min at 14 threads, 41 router markers
+  left in the link region at the north end of the spine); the marker repair,
+  ECO, GDS, its sign-off run and the netlist checks were still running when
+  these figures were committed.
+- **W1's top cannot pass sign-off's electrical check as built**: synthesis
+  left one tie cell for the constant 1 into every bank's `dsc_data[63]`, and
+  its net crosses the die with up to 2.2 ns of slew against the 100 ps that
+  the bank's views allow (sign-off's electrical check run alone on T7's
+  routed top with W1's bank views). The head mends this in the top's
+  floorplan, with one tie cell for each load (commit `a7edd2d`, trial T11,
+  `runs/t11_top_tie_fanout.rst`). No input of the bank's stages changes, so
+  W1's bank stands for the head, and the top must be built again from its
+  floorplan (run W2, not started).
+- The last top that passed sign-off is T7 (commit `6fb329b`,
+  `SIGNOFF PASS dde_top`, 29 checks), built and signed off against the bank
+  views of R8, which had no input slew limit. The project's own checks on R8
+  and T7 (run V4) fail on flat timing (-151.0 ps into a bank's scan input) and
+  on 16 port budget figures; the flow has changed since for both (records
+  `runs/t8_top_grt_trial.rst`, `runs/t9_top_clock_balance.rst`), and W1 is
+  the first run to measure them again.
 
-The project's own checks on the signed-off levels (run V4,
-`runs/v4_signed_off_netlists.rst`): latency, four-state, scan shift and SLVT
-share pass; flat timing across both levels fails on one functional-mode path
-into a bank's scan input (-151.0 ps), and the port budgets miss on 16
-figures. Both stand in `signoff/pending`.
-
-**Open at the head, not yet through a whole run.** After V4 the flow changed
-so that the top meets the bank's port budgets and the flow times ports from
-sign-off's reference (run records `runs/t8_top_grt_trial.rst` and
-`runs/t9_top_clock_balance.rst`): the bank's timing views carry the budgets,
-a 100 ps input slew limit and the bank's mean register arrival at each
-corner; the clock tree and global route stages read the SDC once the wires
-are estimated; the top sets each bank pair's clock and each pair's bank reset
-register against the mean clock arrival at SS and FF; hold repair keeps the
-bank's input port nets free, and at the top a last step puts delay cells
-ahead of the port buffers where the resizer stops; the top repairs setup at
-global route to 45 ps; the bank's functional budget on its scan inputs is
-550 ps; and the top's M8 straps stand every 5.4 um. Trials T8 to T10 took the
-top to its clock tree stage (T10: -8.7 ps setup, +4.5 ps hold) and into
-global route. The figures in this README still come from R8, T7 and V4. The
-whole run from a clean checkout that the closure needs, W1 from commit
-`13be637`, is split over two sessions (`runs/w1_whole_run.rst`): its bank
-ends `SIGNOFF PASS dde_bank` (+9.9 ps setup, +5.9 ps hold, 0.47% IR drop) at
-54.5% utilization, under the specification's 55.0% to 57.0%, which stands in
-`signoff/pending`; its top was taken to global route in the same session and
-continues, with sign-off of the top and the netlist checks, in the next.
-
-The flow at the head answers T5's misses: both levels plan with the 25%
-allowance of RTL freeze; the bank has twice the M6 supply pins; the top's M7
-straps stand astride every bank's centre line and its M8/M9 mesh is at
-10.8 um; registers far from their clock leaf get a leaf buffer of their own;
-and a stage after detailed routing reroutes the nets at the router's markers
-(it had none to repair in R8 or T6).
-
-**RTL freeze** is declared as of commit `009c02b`: the first whole pass of
-both levels called for no change to the RTL. A change to the RTL now needs a
-reason from a report, a review or a failing test, named in its commit. The
-outlines that 56% utilization gives for the frozen RTL are a bank die of
-111.888 x 94.500 um (10,573 um2, core 10,125.9 um2) and a top die of
-301.428 x 452.250 um (136,321 um2), derived in the specification, section
-RTL freeze; runs R8 and T6 are laid out on them.
+Figures come from the runs named in each row. W1: the whole run above. R8,
+T6, T7 and V4: the bank on the freeze outline, the top on it to GDS, T6
+through the ECO to its sign-off, and the project's checks on R8 and T7. All
+runs use the RTL of commit `009c02b`, the last to change it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank +15.5 ps; top +5.3 ps at sign-off, +10.6 ps at the outputs (T7; -8.8 ps at `dix_data[62]` in T6); flat timing across both levels **-151.0 ps** on one functional-mode path from the top's `scan_in[38]` to a scan input in bank 0, +5.3 ps at the top's own registers, +22.0 ps or more in the other banks (-501.2 ps on T3) | R8, T7, T6, V4 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +7.2 ps; top +5.7 ps at sign-off in both modes (T7; -1.0 ps at `dix_credit` in T6); flat timing +5.7 ps in both modes (on T3 -14.3 ps in shift mode) | R8, T7, T6, V4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank **+9.9 ps** at sign-off (W1); top: W1 -1.0 ps at global route (`dix_data[42]`), its ECO and sign-off not yet run; T7 +5.3 ps at sign-off; flat timing across both levels -151.0 ps on one functional-mode path into a bank's scan input (V4), not yet measured in W1 | W1, T7, V4 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank **+5.9 ps** at sign-off in both modes (W1); top: W1 +11.0 ps at global route; T7 +5.7 ps at sign-off; flat timing +5.7 ps in both modes (V4) | W1, T7, V4 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | testbench workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on both signed-off netlists; 24 same-cycle pairs | V4 |
-| Utilization of a partition | 56% | 55.1% in the routed bank of R8, which the top of T6 uses (62.3% in R5, which T5 used) | R8, R5 |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on the netlists of R8 and T7; 24 same-cycle pairs; not yet run on W1 | V4 |
+| Utilization of a partition | 56%, routed bank within 55.0% to 57.0% | **54.5%** in the routed bank of W1, a miss (`signoff/pending`: `bank_utilization`); 55.1% in R8 | W1, R8 |
 | Outline | about 1.5:1 | 301.43 x 452.25 um (1.50), channels between partitions 5.4 um | T6 floorplan |
 | Bank bucket channel | 20 um | 20.000 um | floorplan check |
-| Scan | at most 350 flops a chain, chains per partition | 158 top chains and 15 bank chains shift on both signed-off levels, the longest 307 flops | V4 |
-| SLVT share | at most 35% of cells | 0.0% (9 of 219,021 cells) | V4 |
-| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers (R8); top M2 to M7, 0 markers after 15 passes (T6, unchanged by T7's swaps); both levels' routing, DRC and LVS checks of sign-off pass | R8, T6, T7 |
-| Static IR drop | 1% bank, 2% top | bank 0.37% (2.56 mV); top 1.70% VDD (11.9 mV), 1.99% VSS (14.0 mV) at sign-off with the pads' 945 points a rail as sources (T7), from 5.33% in T5 | R8, T7 |
-| Power | | bank 23.6 mW, top 201.7 mW with its eight banks (an *estimate*: the SRAMs have a typical view only) | R8, T7 |
-| Clock | skew at port registers within the bank's limit | bank insertion 301.4 ps at SS, port skew 35.0 ps; top `clk` insertion 602.2 ps mean at SS, port registers -29.4 to +36.0 ps from the mean, sign-off's port skew 36.0 ps against 47.05 (50.5 ps in T6); register clock slew 45.8 ps at TT against 60 | R8, T7 |
-| Cells | about 186,000 (21,000 a bank, 18,000 top) | 237,267: 21,499 a routed bank, 65,275 at the routed top | R8, T7 |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100% and 95% with the bank testbench, 96.7% and 95% with the top-level bench alone | testbench, R8 |
-| Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% | testbench, R8 |
-| Port budgets in the placed contexts | the budgets of the port budget document | **16 figures miss** on the signed-off levels (scan_in into banks 0 and 1, rst_n into banks 6 and 7 in setup; up to 14.8 ps of hold on req_*, dsc_* and scan_in in banks 0, 1, 2 and 6, where the whole paths pass); 22 on T3 | V4, V3 |
+| Scan | at most 350 flops a chain, chains per partition | 158 top chains (at most 307 flops) and 15 bank chains (at most 304) in W1's chain lists; shift simulated on the netlists of R8 and T7, not yet on W1 | W1, V4 |
+| SLVT share | at most 35% of cells | 0.0% (9 of 219,021 cells) on R8 and T7; not yet run on W1 | V4 |
+| Routing layers | bank M6, top M7, M8 and M9 power | bank routed on M2 to M6, 0 markers, sign-off's routing, DRC and LVS checks pass (W1); top M2 to M7: W1 41 markers after 15 passes, repair running; T6 0 markers | W1, T6, T7 |
+| Static IR drop | 1% bank, 2% top | bank 0.47% VDD (3.31 mV), 0.45% VSS (W1); top 1.70% VDD, 1.99% VSS at sign-off (T7) | W1, T7 |
+| Power | | bank 23.6 mW (W1); top 201.7 mW with its eight banks (T7); both an *estimate*, since the SRAMs have a typical view only | W1, T7 |
+| Clock | skew at port registers within the bank's limit | bank: latest insertion 299.3 ps at SS, skew 62.5 ps, port skew 36.9 ps, clock slew 30.9 ps at TT (W1); top `clk` 602.2 ps mean at SS, port skew 36.0 ps against 47.05 (T7) | W1, T7 |
+| Cells | about 186,000 (21,000 a bank, 18,000 top) | 21,208 a routed bank (W1); 67,378 at the top after W1's global route; 237,267 in R8 and T7 | W1, R8, T7 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100% and 95% with the bank testbench (W1's bank sign-off), 96.7% and 95% with the top-level bench alone | testbench, W1 |
+| Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% (W1's bank sign-off) | testbench, W1 |
+| Port budgets in the placed contexts | the budgets of the port budget document | **16 figures miss** on R8 and T7 (V4); the top's global route of W1 reads port setup -1.0 ps at `dix_data[42]` and port hold +12.2 ps; not yet measured in the eight contexts of W1 | V4, W1 |
 
 What is closed: the specification and interface, the reference model, two
 protocol models, the full RTL, the self-checking testbenches of the top and
-the bank, constraints for both modes at both levels, synthesis, the bank from
-floorplan to GDS on the freeze outline with its views and its whole sign-off
-run, which passes (R8), and the top on the same outline from floorplan to
-GDS without a router marker (T6) and through the ECO stage to its whole
-sign-off run, which passes (T7). The latency, four-state, scan shift and SLVT
-checks pass on the netlists of R8 and T7 (V4).
+the bank, constraints for both modes at both levels, synthesis, and the bank
+on the freeze outline from RTL to GDS and its views in a whole run from a
+clean checkout, signed off with `--record` and with `--release` (W1).
 
-What is open: flat timing across both levels (one functional-mode path,
--151.0 ps, from the top's `scan_in[38]` through the bank's own 706 ps hold
-delay cell on its scan input) and the port budgets (16 figures, V4); the
-placement, clock tree and global route stages read the SDC before any
-parasitics are estimated, so their repairs count the port budgets from a
-register chosen without wires (fixed in the ECO and final stages only, since a
-fix there changes the route). Each stands in `signoff/pending` or in the
-records under `runs/`.
+What is open, each in `signoff/pending` or below:
+
+- `bank_utilization`: the routed bank of W1 at 54.5% against 55.0% to 57.0%.
+  The outline is the frozen one; the cells after repair came out 1% smaller
+  than R8's.
+- `top_tie_slew`: W1's top as built fails sign-off's electrical check at the
+  eight bank pins on its one tie net. The head's floorplan mends it
+  (trial T11), and the top must be built again (W2).
+- `flat_timing` and `port_budgets`: V4's misses on R8 and T7. The flow has
+  changed for both since then, and W1's checks of the routed netlists have
+  not yet run.
+- The rest of W1's top: marker repair (41 markers after detailed route),
+  ECO, GDS, its sign-off run, and the netlist and floorplan checks.
+- The hand-off views of the top, its Liberty check against flat timing, and
+  release 1.0, which wait for a top that passes sign-off.
 
 ## Layout
 
 | Level | Picture | Record |
 |---|---|---|
-| `dde_bank`, routed (R8) | ![bank](runs/img/dde_bank_routed.png) | `runs/r8_bank_freeze.rst` |
+| `dde_bank`, routed (W1) | ![bank](runs/img/dde_bank_routed.png) | `runs/w1_whole_run.rst` |
 | `dde_top`, routed (T6, with T7's swaps) | ![top](runs/img/dde_top_routed.png) | `runs/t6_top_freeze.rst`, `runs/t7_top_port_eco.rst` |
 
 ## Use
@@ -140,6 +119,8 @@ every level and is the only sign-off of this project.
 | `make gds-dde_top` | The top to GDS, against the bank's views |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the netlist and floorplan checks on the routed netlists |
 | `make verify` | Netlist latency, scan shift, four-state, flat timing and SLVT scripts, and with parasitics the port budgets in the placed contexts |
+| `make handoff` | Gathers the views for chip integration under `build/handoff/` from the routed levels and their sign-off run (*Hand-off views*) |
+| `make budget-table BUDGET_RUN=NAME` | Writes `doc/budget_figures.rst`, the port budget figures of the eight contexts, from `make verify-routed`'s results |
 | `make model` | The two Murphi protocol models, outside CI |
 | `python3 model/generate_cases.py` | Regenerates the testbench cases |
 
