@@ -96,7 +96,25 @@ dict for {name fence} $fences {
 global_placement -density $density -timing_driven
 
 # Timing-driven global placement can remove and replace gates, so members are found
-# again by name.
+# again by name. Each member then takes the place in its fence that its rank among the
+# members has, along x and along y alike, so that the fence fills evenly in the order of
+# global placement. Run W1 mapped the members' bounding box linearly instead: a few
+# members far from the rest stretched that box, and the link FIFO's 1,274 cells filled
+# the southern half of their fence at 67 to 77% while the northern half stayed empty.
+# The band where the link fence meets the pair fence below it held cells on 70% of its
+# area at placement, and the detailed router left 37 of its 41 markers there.
+proc rank_places {coordinates low high sizes} {
+  set count [llength $coordinates]
+  set places [lrepeat $count 0]
+  set rank 0
+  foreach index [lsort -integer -indices $coordinates] {
+    set size [lindex $sizes $index]
+    set place [expr {$low + round(($rank + 0.5) / $count * ($high - $low) - $size / 2.0)}]
+    lset places $index [expr {max($low, min($high - $size, $place))}]
+    incr rank
+  }
+  return $places
+}
 dict for {name fence} $fences {
   lassign $fence x0 y0 x1 y1 names
   set members {}
@@ -106,17 +124,12 @@ dict for {name fence} $fences {
       lappend members $inst
     }
   }
-  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-  set left [tcl::mathfunc::min {*}$xs]
-  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $left)}]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+  set xs [rank_places [lmap inst $members {lindex [$inst getLocation] 0}] $x0 $x1 \
+    [lmap inst $members {[$inst getMaster] getWidth}]]
+  set ys [rank_places [lmap inst $members {lindex [$inst getLocation] 1}] $y0 $y1 \
+    [lmap inst $members {[$inst getMaster] getHeight}]]
   foreach inst $members x $xs y $ys {
-    set master [$inst getMaster]
-    $inst setLocation \
-      [expr {$x0 + round(double($x - $left) / $span_x * ($x1 - $x0 - [$master getWidth]))}] \
-      [expr {$y0 + round(double($y - $bottom) / $span_y * ($y1 - $y0 - [$master getHeight]))}]
+    $inst setLocation $x $y
   }
   puts "fence $name: [llength $members] cells mapped in"
 }
