@@ -135,18 +135,17 @@ dict for {name fence} $fences {
 }
 
 # Timing-driven global placement buffers nets where their cells lie at that time, and
-# the fenced cells have moved since. In run W2's first placement a buffer of the link's
-# credit logic stood at y = 214 um, 220 um south of its driver and its 16 loads in the
-# link fence, and repair then strung five more buffers down to it and back, 400 ps of
-# the -63.2 ps path to an entry's clock gate; 1,183 of the placer's 5,616 buffers stood
-# more than 50 um from the middle of the cells that they join. Where a fence has moved
-# cells, those buffers go, and design repair below buffers the nets as they now lie.
+# the fenced cells have moved since; so have the buffers of synthesis, placed with them.
+# In run W2's first placement a placer buffer of the link's credit logic stood at
+# y = 214 um, 220 um south of its driver and its 16 loads in the link fence, and repair
+# then strung five more buffers down to it and back, 400 ps of the -63.2 ps path to an
+# entry's clock gate; 1,183 of the placer's 5,616 buffers stood more than 50 um from the
+# middle of the cells that they join. Where a fence has moved cells, every buffer that
+# the resizer can remove goes (18,329 in W2), and design repair below buffers the nets
+# as they now lie. The resizer's command is called with an empty list, which means every
+# buffer: remove_buffers without an argument passes it every instance instead.
 if {[dict size $fences]} {
-  set placer_buffers [get_cells -quiet place*]
-  puts "placer buffers removed: [llength $placer_buffers]"
-  if {[llength $placer_buffers]} {
-    remove_buffers $placer_buffers
-  }
+  rsz::remove_buffers_cmd {}
 }
 
 # chains follow the placed flops
