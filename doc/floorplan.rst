@@ -253,7 +253,17 @@ repeaters and scan wires also pass there. The floorplan stage records the
 fences as regions. The global placer diverges over groups that hold most of the
 spine, and the detailed placer takes hours over them, so the placement stage
 lifts the groups, places every cell, maps the fenced cells into their box in
-their placed order and legalizes them there.
+their placed order and legalizes them there. Each fenced cell takes the place
+that its rank among the fence's cells has, along x and along y alike, so the
+fence fills evenly. Up to run W1 the stage mapped the cells' bounding box
+linearly into the fence; a few cells far from the rest stretched that box, the
+link FIFO filled only the southern half of its fence (67 to 77% of the area
+there), and 37 of the top's 41 router markers in W1 lay in the band where the
+link fence meets the fence of pair 3. The global placer has by then buffered
+the nets where their cells lay before the move, so the stage then removes every
+buffer that the resizer can remove, synthesis's too, and its design repair
+buffers the nets as they lie in the fences. Both steps run only where a fence
+exists, so the bank's placement is the same as before.
 
 A fence names registers and clock gates, the only cells that keep their
 instance path in the flat netlist. Before global placement, every gate whose

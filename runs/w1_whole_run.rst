@@ -158,9 +158,50 @@ spine's wires at the north end of the spine (the other four at x = 175 to 178 um
 at y = 190 and 422 um). T6 had none after the same 15 passes. The marker
 repair stage (``flow/route_fix.tcl``) started at 02:45 on these 41 markers.
 
-The rest of part B (marker repair, ECO, final database and GDS of the top,
-its sign-off run, the netlist checks and the floorplan check) was still
-running when this record was last committed. Since the top was built from
-commit ``13be637``, its sign-off run cannot pass the electrical check: trial
-T11 (``t11_top_tie_fanout.rst``) shows sign-off counting the slew of the
-top's one tie net at every bank's ``dsc_data[63]``.
+The marker repair stage had not finished when the session stopped at about
+03:35, and took the run with it. Its first round spent about 40 minutes
+before the detailed router started (the incremental global route of the whole
+top), and its detailed route was in its first pass, at 637 violations after
+30% of the die. The rest of part B (ECO, final database and GDS of the top,
+its sign-off run, the netlist checks and the floorplan check) did not run.
+Since the top was built from commit ``13be637``, its sign-off run could not
+have passed the electrical check: trial T11 (``t11_top_tie_fanout.rst``)
+shows sign-off counting the slew of the top's one tie net at every bank's
+``dsc_data[63]``.
+
+Where the markers come from
+---------------------------
+
+Read in the next session from W1's databases (odb scripts, one thread):
+
+- After routing, the box x = 140 to 172 um, y = 418 to 428 um held 1,519
+  cells (taps and fillers left out) whose area came to 87% of the box,
+  counting every cell that touches it: 418 scan flops, 191 hold buffers
+  ``HB4xp67``, 73 ``BUFx16f`` and 28 ``BUFx12f`` of design repair on the link's
+  write and scan-enable nets, and the read multiplexer's gates with the
+  ``BUFx6f`` chains of its ``read_select`` lines.
+- At placement the same box already held cells on 70% of its area. Along y,
+  the link FIFO's registers and clock gates filled only the southern half of
+  their fence, 67 to 77% of the area of each 2.7 um band from 423.2 to
+  434.0 um, and none above 437 um; the registers of pair 3 sat at the
+  northern edge of their own fence, 415 to 423 um. The placement stage mapped
+  each fence's cells by a linear map of their bounding box, and a few
+  outlying cells stretched that box.
+- 1,238 of the global placer's 4,947 buffers (``place*``) stood more than
+  50 um from the middle of the cells that they join, since the fenced cells
+  moved after the placer had buffered their nets.
+- The repair stage's script had two faults, found on these markers: it read
+  the router's sources as a Tcl list, which drops the backslashes of names
+  such as ``clknet_0_u_dix_link.g_climb\[1\].stage_clk`` (five markers found
+  no net), and its second round would have stopped, since ``odb::Rect`` in
+  this OpenROAD takes an object name as its first argument.
+
+The fixes, each in the next commits: fenced cells take the place of their
+rank in the fence along x and along y; where fences have moved cells, every
+buffer that the resizer can remove goes before design repair, the placer's
+and synthesis's alike; the repair stage splits
+the sources on blanks, looks names up with and without their escapes,
+compares boxes by coordinates, and routes the nets again along the guides
+that the database keeps, without a new global route. The bank has no fence,
+and its placement database is byte-identical with the new placement script
+(checked at 14 threads from W1's ``3_pdn.odb``), so W1's bank stands.
