@@ -6,14 +6,23 @@ set top_layer [dict get {dde_bank M6 dde_top M7} $level]
 # fixed number of passes, and run T5 left seven markers there: five on M2 between two
 # signal nets, one M4 spacing and one M4 short between a supply strap and a clock net.
 # Each round takes the wires of the signal nets named by the markers (and, from the
-# second round on, of every signal net on a cell beside a marker) off the database, routes
-# those nets again from an incremental global route, and reads the router's markers anew.
-# A marker with no signal net near it cannot be mended this way and stays in the report.
+# second round on, of every signal net on a cell beside a marker) off the database, and
+# the detailed router routes those nets again along the global route's guides, which the
+# database keeps, and reports its markers anew. A marker with no signal net near it cannot
+# be mended this way and stays in the report.
+#
+# Run W1 was the first to bring real markers here (41). Its first round spent about 40
+# minutes in an incremental global route of the whole top before the detailed router
+# started, and three of its markers named no net that the script found: it read the
+# router's sources as a Tcl list, which drops the backslashes of a name such as
+# clknet_0_u_dix_link.g_climb\[1\].stage_clk that the database holds with them. Its
+# second round would have stopped, since odb::Rect takes its first argument as an object
+# name. The sources are now split on blanks and looked up with and without their escapes,
+# a marker's box is compared by its coordinates, and the guides are reused.
 read_db $stage_dir/5_2_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # markers of a router report: a list of {type layer x0 y0 x1 y1 sources}
 proc read_markers {file} {
@@ -33,7 +42,8 @@ proc read_markers {file} {
       }
       set current [dict create type $type sources {}]
     } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-      dict set current sources [string trim $sources]
+      # split on blanks, not as a Tcl list, which would drop the backslashes
+      dict set current sources [regexp -all -inline {\S+} $sources]
     } elseif {[regexp {^bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)$} \
                  $line -> x0 y0 x1 y1 layer]} {
       if {$current eq ""} {
@@ -57,6 +67,19 @@ proc signal_net {net} {
   return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}}]
 }
 
+# a net or an instance of the database by the name that the router's report gives,
+# with its escapes or without them
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ ""} $name]] {
+    set object [expr {$kind eq "net" ? [$block findNet $candidate] : [$block findInst $candidate]}]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
 # signal nets named by a marker, and with wide set, those on any cell within a micron of it
 proc marker_nets {marker wide} {
   set block [ord::get_db_block]
@@ -65,12 +88,16 @@ proc marker_nets {marker wide} {
   set nets {}
   foreach source $sources {
     if {[regexp {^net:(.+)$} $source -> name]} {
-      set net [$block findNet $name]
+      set net [find_named net $name]
       if {[signal_net $net]} {
         lappend nets $net
       }
-    } elseif {[regexp {^(inst|iterm):([^/]+)} $source -> kind name]} {
-      set inst [$block findInst $name]
+    } elseif {[regexp {^(inst|iterm):(.+)$} $source -> kind name]} {
+      # an iterm is INSTANCE/PIN; an instance name may hold escaped slashes of its own
+      if {$kind eq "iterm"} {
+        regsub {/[^/]+$} $name {} name
+      }
+      set inst [find_named inst $name]
       if {$inst ne "NULL"} {
         foreach iterm [$inst getITerms] {
           if {[signal_net [$iterm getNet]]} {
@@ -82,10 +109,14 @@ proc marker_nets {marker wide} {
   }
   if {$wide} {
     set margin [expr {round(1.0 * $dbu)}]
-    set box [odb::Rect [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    set bx0 [expr {round($x0 * $dbu) - $margin}]
+    set by0 [expr {round($y0 * $dbu) - $margin}]
+    set bx1 [expr {round($x1 * $dbu) + $margin}]
+    set by1 [expr {round($y1 * $dbu) + $margin}]
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] || ![[$inst getBBox] getBox] intersects $box]} {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$box xMax] < $bx0 || [$box xMin] > $bx1
+          || [$box yMax] < $by0 || [$box yMin] > $by1} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -96,6 +127,35 @@ proc marker_nets {marker wide} {
     }
   }
   return [lsort -unique $nets]
+}
+
+# The detailed route on the routed top can stop with DRT-1231, a pin left without an
+# access point on a net whose wires were not taken off: a trial of this script on W1's
+# markers stopped so after 22 minutes, at u_dix_link.dix_data\[3\]_reg/SE. The wires of
+# that pin's net then come off as well, and the route starts again, up to four times.
+proc route_again {report fh} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "detailed route failed: $message"
+    }
+    regexp {^(.+)/([^/]+)$} $pin -> inst_name mterm_name
+    set inst [find_named inst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "detailed route failed at $pin, and no routed net of that pin was found"
+    }
+    set net [$iterm getNet]
+    puts $fh "attempt $attempt: DRT-1231 at $pin, wires of [$net getName] taken off too"
+    flush $fh
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "detailed route failed four times on pins without access"
 }
 
 set fh [open $reports/5_2_fix.rpt w]
@@ -118,16 +178,14 @@ for {set round 1} {$round <= $rounds && [llength $markers]} {incr round} {
     break
   }
   puts $fh "round $round: wires of [llength $nets] nets taken off: [join [lmap net $nets {$net getName}] { }]"
-  global_route -start_incremental
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/5_2_fix_congestion_$round.rpt
   set report $reports/5_2_fix_drc_$round.rpt
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  route_again $report $fh
   set markers [read_markers $report]
   puts $fh "round $round: [llength $markers] markers after the route"
   flush $fh
