@@ -351,6 +351,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 17.2%
      - 57,882
      - ``t11_top_tie_fanout.rst``
+   * - W2 top
+     - top
+     - global route; detailed route running
+     - +30.5
+     - 0
+     - +9.6
+     - 0
+     - 
+     - 19.7%
+     - 66,169
+     - ``w2_whole_run.rst``
    * - C1
      - both
      - CI steps
