@@ -58,7 +58,9 @@ Placement
 16.9% of the core less the banks; setup -20.3 ps at SS (TNS -20.3 ps), hold
 +10.8 ps at FF. The link fence's cells now fill it from 423 to 451 um at 19
 to 47% of each 2.7 um band (W1: 67 to 77% in the southern half, nothing
-above 437 um), and no placer buffer is left.
+above 437 um), and no placer buffer is left. The placement picture is
+``runs/img/dde_top_place.png``, reduced from the stage's ``reports/4_place.png``
+(the link fence is the band at the top of the spine).
 
 Clock tree
 ----------
