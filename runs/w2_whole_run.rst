@@ -89,4 +89,14 @@ the same stage, since its hold repair took setup from +22.4 ps back to
 +30.5 ps (``u_merge.u_match_gate.u_icg/ENA``), port hold +11.4 ps, the
 ``clk`` reference register within 0.1 ps of the mean at both corners.
 
-Detailed route of the top started at 06:43 at 14 threads.
+Detailed route
+--------------
+
+Detailed route of the top started at 06:43 at 14 threads. Markers after each
+pass, from ``logs/5_2_route.log``: 34,684, 11,625, 10,554, 2,105, 670, 291,
+203, 106, 87 and 57 after the tenth pass at 09:30 (W1: 37,085, 11,846,
+10,788, 1,707, 620, 303, 160, 130, 113 and 97). The first three passes took
+20.7, 28.5 and 22.6 min (W1: 19.5, 32.4 and 30.3). The route was in its
+eleventh of 15 passes when this record was last committed; the marker repair
+(at commit ``35216cd``), ECO, final database, GDS, the top's sign-off run,
+the netlist checks and the floorplan check were to follow in the same run.

@@ -32,7 +32,8 @@ the earlier run of every other figure.
 - **The top of W2** has been through placement (setup -20.3 ps with ideal
   clocks), clock tree (+2.8 ps setup, +4.8 ps hold) and global route
   (+30.5 ps setup, +9.6 ps hold, no overflow; W1 -1.0 and +11.0 ps), and
-  was in detailed route when these figures were committed. Its marker repair,
+  was in detailed route when these figures were committed: 57 markers after
+  10 of its 15 passes (W1: 97). Its marker repair,
   ECO, GDS, sign-off run and the netlist and floorplan checks had not run.
 - W1's top left 41 router markers, 37 of them where the link FIFO's fence
   meets the fence of spine pair 3. The cause, read from W1's databases, was
