@@ -353,12 +353,12 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``t11_top_tie_fanout.rst``
    * - W2 top
      - top
-     - global route; detailed route running
-     - +30.5
+     - sign-off (FAIL on clock slew at TT, 15 pins), netlist and floorplan checks
+     - +5.3
      - 0
-     - +9.6
+     - +5.6
      - 0
-     - 
+     - 0
      - 19.7%
      - 66,169
      - ``w2_whole_run.rst``

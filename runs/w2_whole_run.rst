@@ -92,11 +92,237 @@ the same stage, since its hold repair took setup from +22.4 ps back to
 Detailed route
 --------------
 
-Detailed route of the top started at 06:43 at 14 threads. Markers after each
-pass, from ``logs/5_2_route.log``: 34,684, 11,625, 10,554, 2,105, 670, 291,
-203, 106, 87 and 57 after the tenth pass at 09:30 (W1: 37,085, 11,846,
-10,788, 1,707, 620, 303, 160, 130, 113 and 97). The first three passes took
-20.7, 28.5 and 22.6 min (W1: 19.5, 32.4 and 30.3). The route was in its
-eleventh of 15 passes when this record was last committed; the marker repair
-(at commit ``35216cd``), ECO, final database, GDS, the top's sign-off run,
-the netlist checks and the floorplan check were to follow in the same run.
+The first session stopped at about 09:45 with the top in the twelfth of its
+15 passes, and took the run with it; no database of the stage had been
+written. The second session (2026-12-25, started 09:46 UTC) ran
+``run_top2.sh`` in the same clone and build: ``make THREADS=14
+build/dde_top/6_final.gds``, then ``signoff-dde_top``, ``verify-routed`` and
+``check-floorplan-routed`` at 14 threads and 14 sign-off cores. Make found
+every stage of the top up to global route up to date by content. It ran the
+bank's marker repair stage again, since its script had changed at
+``35216cd``; the bank had no marker, its ``5_2_fix.odb`` came out as before,
+and no later bank stage ran.
+
+Detailed route of the top ran from 09:48 to 13:36: 13,711 s at 14 threads,
+peak 26.2 GB. Markers after each pass (``logs/5_2_route.log``): 34,684,
+11,625, 10,554, 2,105, 670, 291, 203, 106, 87, 57, 49, 23, 9, 9 and **0**
+after the fifteenth. The first ten counts repeat those of the first
+session's start exactly, as they should at a pinned thread count. W1 ended
+the same 15 passes with 41 markers; the placement of the link FIFO by rank is
+the change between the two.
+
+Marker repair, ECO and final database
+-------------------------------------
+
+``reports/5_2_fix.rpt``: no marker after the detailed route, so the stage
+wrote the routed database unchanged (12 s). The marker repair therefore has
+still not been seen to route a real marker on the top.
+
+The ECO (``reports/5_3_eco.rpt``, 13:36 to 13:38) read the extracted wires
+before any change: setup -13.1 ps at SS (4 endpoints, TNS -27.7 ps, worst
+``u_merge.g_half[1].g_row[2].done_reg/D``), hold +0.6 ps at FF. Global
+route's estimate had read +30.5 ps: the worst setup slack with extracted
+wires is 43.6 ps lower than with estimated ones. Its changes, all swaps of threshold-voltage flavour that keep
+every cell's footprint and every wire:
+
+- setup: 2 cells, taking setup to +5.3 ps;
+- port clocks: 12 clock buffers (the eight leaf buffers of the link's
+  ``send_clk`` and their root from LVT to RVT, since the ``dix_data``
+  registers came up to 52.0 ps before the mean at SS against 47.05 ps; three
+  leaf buffers of ``u_merge``'s result registers from LVT to SLVT, at up to
+  +44.6 ps), leaving no port register beyond 85% of the limit;
+- hold: 8 clock buffers of the ``request_clk`` branches of pairs 0 and 1,
+  LVT to RVT, for scan inputs at +0.6 to +3.7 ps, each with over 200 ps of
+  setup slack, leaving no endpoint under 5 ps;
+- slew: no pin over the limit.
+
+The final stage (``reports/6_final.rpt``, 129 s) reads setup +5.3 ps at SS
+and hold +5.6 ps at FF, 66,169 cells, 9,881.5 um2, 19.7% of the core less
+the banks. ``reports/6_final_ports.rpt``: port setup +14.3 ps at
+``dix_data[47]``, port hold +17.3 ps, the ``clk`` reference register 0.3 ps
+before the mean at SS and 0.4 ps after it at FF. ``reports/6_clock.rpt``:
+11,357 ``clk`` registers at a mean of 610.4 ps at SS (562.1 to 681.7 ps),
+port registers from -37.3 to +36.6 ps of the mean against 47.05 ps. The
+ECO, final and GDS stages took 13:36 to 13:41.
+
+The routed top is ``runs/img/dde_top_routed.png``, drawn from
+``6_final.gds`` by ``flow/util/gds_image.py``.
+
+Sign-off of the top
+-------------------
+
+``make THREADS=14 SIGNOFF_CORES=14 SIGNOFF_ARGS=--record signoff-dde_top``,
+13:41 to 14:18 (37 min on 14 cores), ended::
+
+    FAIL  clocks       14 of 16 items passed, 1224 s
+            fail slew/func/TT: 83.577 ps (at most 60), u_top_ring_node.ring_out_data[1]_reg/CLK; 15 of 11441 pins over
+            fail slew/shift/TT: 83.577 ps (at most 60), u_top_ring_node.ring_out_data[1]_reg/CLK; 15 of 11441 pins over
+    SIGNOFF FAIL dde_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them ``electrical`` (13 of 13: the tie
+cells of the floorplan of ``a7edd2d`` have taken away the slew at the banks'
+``dsc_data[63]`` that W1 would have failed on), ``drc``, ``lvs``,
+``routing``, ``slack``, ``ir`` and ``goals`` (the die at 1.3632e+05 um2 against
+the freeze outline's 136,321). ``--record`` wrote the run's figures to
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W2
+     - T7
+   * - Setup at SS (ps)
+     - +5.3, ``u_spine_pair1.g_side[0].return_valid_reg`` to
+       ``u_merge.g_half[0].g_row[5].u_result_gate.u_icg/ENA``
+     - +5.3
+   * - Output setup at SS (ps)
+     - +15.0 at ``dix_data[47]``
+     -
+   * - Hold at FF (ps)
+     - +5.6
+     - +5.7
+   * - Static IR drop, VDD / VSS (% of 0.7 V; limit 2%)
+     - 1.17 / **1.34** (8.2 and 9.4 mV, at ``u_bank5`` and ``u_bank4``)
+     - 1.70 / 1.99
+   * - Port skew of ``clk`` at SS / TT / FF (ps; limit 47.05)
+     - 37.3 / 31.2 / 28.4
+     - 36.0 at SS
+   * - Power at TT (mW, an *estimate*)
+     - 201.8
+     - 201.7
+   * - Cell area of the top's own cells (um2), wire length (um)
+     - 9,710.8, 663,087
+     - 9,534.7, 713,579
+
+Both rails keep more than 10% of the 2% limit, which the M8 straps at
+5.4 um of commit ``d92af75`` gave; T7 had 0.3%.
+
+The clock slew miss
+~~~~~~~~~~~~~~~~~~~
+
+The 15 register clock pins over 60 ps at TT, read here with OpenSTA on
+``6_final.odb`` and ``6_final.spef`` at TT (a scratch script, not kept), sit
+on five leaf nets whose driver is 40 to 90 um from them, while the driver
+itself gives a sharp edge (7.8 ps at ``clkbuf_3_7_0_ring_clk_regs/Y``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver at (um)
+     - Pins over 60 ps, at (um)
+     - Slew at TT (ps)
+   * - ``clknet_3_7_0_ring_clk_regs``
+     - (125.2, 57.0)
+     - ``u_top_ring_node.ring_out_*`` (7), x 117, y 119 to 130
+     - 81.5 to 83.6
+   * - ``clknet_3_6_0_u_merge.match_clk``
+     - (158.9, 94.2)
+     - ``u_merge.match_data[1,26,30,40]_reg``, y 3 to 15
+     - 71.9 to 75.9
+   * - ``clknet_3_4_0_u_merge.match_clk``
+     - (157.1, 94.2)
+     - ``u_merge.match_data[31]_reg``, y 2.4
+     - 69.4
+   * - ``clknet_2_3_0_clknet_tap_pair3_regs``
+     - (138.6, 416.6)
+     - ``u_spine_pair3.g_side[1].request_valid_reg``,
+       ``return_valid_reg``, x 180, y 365 and 398
+     - 64.7, 69.1
+   * - ``clknet_3_3__leaf_clknet_tap_pair1_regs``
+     - (164.4, 189.5)
+     - ``u_spine_pair2.g_side[1].return_free_reg``, (156.1, 256.8)
+     - 62.6
+
+All are port registers, placed at their ports or beside a bank, on a leaf net
+whose other loads are far away. The clock stage's ``flow/clock_leaves.tcl``
+gives a register its own leaf buffer when it stands more than 120 um from
+its driver or reads more than 40 ps of slew at SS on the placement estimate;
+these stood 42 to 92 um away and read under 40 ps on that estimate, against
+62 to 84 ps at TT on the extracted wires. Three of the nets already hold a
+leaf buffer of that script beside the far registers (``clkbuf_leaf_11``,
+``clkbuf_leaf_3``, ``clkbuf_leaf_5``), fed from the same long wire. Not yet
+mended; the fix needs a new route of these few nets on the routed top.
+
+Netlist checks
+--------------
+
+``make verify-routed`` (14:18 to 14:42): latency, four-state, scan shift and
+SLVT share pass (SLVT 0.0%); flat timing and port budgets fail.
+
+.. list-table:: Flat timing, both netlists with sign-off's SPEF, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode, check, corner
+     - All
+     - Top
+     - Each bank (u_bank0 to u_bank7)
+     - V4
+   * - func setup SS
+     - +5.8
+     - +5.8
+     - +18.0
+     - -151.0
+   * - func hold FF
+     - +3.8
+     - +3.8
+     - +5.9
+     - +5.7
+   * - shift setup SS
+     - +161.1
+     - +161.1
+     - +369.4
+     - +244.6
+   * - shift hold FF
+     - **-2.8**
+     - **-2.8**, ``u_ring_reset_sync.capture_reg/SE``
+     - +5.9
+     - +5.7
+
+The functional-mode path from ``scan_in[38]`` into bank 0, -151.0 ps in V4,
+no longer binds: the worst functional setup path is the top's own, +5.8 ps.
+The shift hold miss is on the scan enable pin of the ring reset
+synchronizer's first stage, which sign-off times with ``scan_en`` held at 1 by
+case analysis and the flat check with ``scan_en`` free. Functional hold across
+both levels, +3.8 ps, is 1.8 ps under the top's +5.6 ps alone.
+
+Port budgets (``doc/budget_figures.rst``, written by ``make budget-table
+BUDGET_RUN=W2``): every setup figure meets its budget in both modes, where V4
+missed on ``scan_in`` into banks 0 and 1 and on ``rst_n`` into banks 6 and 7.
+Twelve hold figures miss, the same in both modes: ``rsp_*`` out of banks 0
+to 5 and 7 (-8.5 to -24.8 ps) and ``req_free`` out of banks 1 and 4 to 7
+(-4.5 to -16.7 ps). These are outputs of the bank, whose hold figure is the
+outside path against the delay of the top's capturing register's clock after
+the bank's mean; flat timing in functional mode meets hold on every path
+(above).
+
+Floorplan check
+---------------
+
+``make check-floorplan-routed`` runs the floorplan checks on both placement
+databases, then on the routed bank. The bank at placement passes 20 of 20.
+The top at placement passes 18 of 19 and fails one::
+
+    FAIL pair 3 at the north edge: top 451.188, core top 451.170
+
+The banks of pair 3 stand 18 nm above the core's north edge, where the check
+allows 5 nm (``top_pair3_edge`` in ``signoff/pending``); the die's edge lies
+1.08 um further out, and sign-off's DRC and placement checks pass. No record
+under runs/ gives this check's result on the top of T6 or W1, and their
+databases were not read for it here. The routed bank's utilization fails, as in W1::
+
+    utilization, cells over core less macros: 3227.9 / (10132.3 - 4213.4) = 54.5%
+    FAIL utilization: 54.5% within 55.0% to 57.0% (routed)
+
+Result of W2
+------------
+
+``make signoff``'s four steps on W2 would end ``1 passed, 3 failed``: the
+bank signs off, the top fails one sign-off check (clock slew at TT on 15
+pins), the netlist checks fail on flat shift hold (-2.8 ps) and on 12 port
+hold figures, and the floorplan check fails on the bank's utilization and on
+pair 3's edge.
+Against V4 and T7: the flat functional setup miss (-151.0 ps) and all setup
+budget misses are gone, the IR drop has its margin (1.34% against 1.99%), the
+top's tie slew is mended, and the ECO was 2 swaps for setup.
