@@ -9,20 +9,20 @@ sources enter checksums (``*.inputs``) and are never prerequisites, so the
 target never starts a flow stage, and a missing source stops it. Each level's
 folder holds a ``README`` that repeats the notes below.
 
-=====================  ==============================  ===================================================
-File                   Level                           Content
-=====================  ==============================  ===================================================
-``LEVEL.gds``          both                            Copy of ``6_final.gds``. The top holds the cell
-                                                       ``dde_bank``, placed eight times
-``LEVEL.lef``          both                            Abstract (bank: ``views/dde_bank.lef``)
-``LEVEL_CORNER.lib``   both                            Timing model, ``CORNER`` slow, fast or typical
-``LEVEL.v``            both                            ``6_final.v``, with scan, the banks as instances
-``LEVEL_TAG.spef``     both                            Sign-off's extraction, ``TAG`` SS, FF or TT
-``sdc/``               both                            ``constraints/LEVEL.*.sdc``
-``scan_chains.txt``    both                            Chain table from ``scan_chains.txt``
-``liberty_vs_flat.txt``  top                           The top's model against flat timing
-``flat_timing.txt``    in ``build/handoff/``           Worst endpoint of each context, mode and corner
-=====================  ==============================  ===================================================
+=======================  ==============================  ===================================================
+File                     Level                           Content
+=======================  ==============================  ===================================================
+``LEVEL.gds``            both                            Copy of ``6_final.gds``. The top holds the cell
+                                                         ``dde_bank``, placed eight times
+``LEVEL.lef``            both                            Abstract (bank: ``views/dde_bank.lef``)
+``LEVEL_CORNER.lib``     both                            Timing model, ``CORNER`` slow, fast or typical
+``LEVEL.v``              both                            ``6_final.v``, with scan, the banks as instances
+``LEVEL_TAG.spef``       both                            Sign-off's extraction, ``TAG`` SS, FF or TT
+``sdc/``                 both                            ``constraints/LEVEL.*.sdc``
+``scan_chains.txt``      both                            Chain table from ``scan_chains.txt``
+``liberty_vs_flat.txt``  top                             The top's model against flat timing
+``flat_timing.txt``      in ``build/handoff/``           Worst endpoint of each context, mode and corner
+=======================  ==============================  ===================================================
 
 The three SPEF files of a level are one extraction and are identical. The top's
 SPEF holds its own nets, with each bank as an instance, and timing with the
@@ -44,8 +44,8 @@ is routed above M7. The step stops unless the pins are the netlist's 659 ports,
 on M5, at the edges and spans of *Floorplan*, section Pins (the ring ports
 within 20 um of the core's west edge, which lies 1.08 um inside the die), the
 obstructions cover M1 to M7, and each supply net has pins on M8 and M9. On the
-signed-off top (run T7) the abstract has 41 ``VDD`` and 42 ``VSS`` straps on
-M8, and 27 and 28 on M9.
+top of run W2 the abstract has 83 ``VDD`` and 84 ``VSS`` straps on M8 (at
+5.4 um), and 27 and 28 on M9 (T7: 41 and 42 on M8).
 
 Top timing model
 ~~~~~~~~~~~~~~~~
@@ -80,34 +80,41 @@ clock at the port with a delay of 0, once with the SDC and once with its derates
 and uncertainties removed (nominal). The ``scan_en`` port is sampled in shift
 mode only, since ``func`` holds it by case analysis.
 
-The top of run T7 with the bank views of run R8 gave these differences, flat
-less model, over 23 input and 16 output figures in each column:
+The top of run W2 with the bank views of run W1 gave these differences, flat
+less model, over 23 input and 16 output figures in each column (run T7 with
+R8's views in brackets):
 
-=========================  ==================  =================
-Arc                        With the SDC (ps)   Nominal (ps)
-=========================  ==================  =================
-Input setup, SS            +58.6 to +355.5     0.0 to +255.2
-Input hold, FF             -51.2 to +36.1      -104.8 to 0.0
-Clock-to-output, SS        +28.1 to +54.3      -7.0 to +4.7
-Clock-to-output, FF        -90.1 to -33.4      -66.1 to -16.8
-=========================  ==================  =================
+=========================  ======================================  ====================================
+Arc                        With the SDC (ps)                       Nominal (ps)
+=========================  ======================================  ====================================
+Input setup, SS            -4,740.1 to +254.3 (+58.6 to +355.5)     -4,806.1 to 0.0 (0.0 to +255.2)
+Input hold, FF             -34.4 to +36.3 (-51.2 to +36.1)          -74.5 to 0.0 (-104.8 to 0.0)
+Clock-to-output, SS        +22.3 to +58.8 (+28.1 to +54.3)          -4.4 to +3.5 (-7.0 to +4.7)
+Clock-to-output, FF        -159.7 to -37.9 (-90.1 to -33.4)         -136.1 to -15.1 (-66.1 to -16.8)
+=========================  ======================================  ====================================
 
 Where the first registers are the top's own, the input constraints agree in
-nominal to 0.1 ps, and the clock-to-output at SS of the top's own last registers
-agrees to 4.7 ps. The figures with the SDC differ from these by the derates and
-the uncertainty. ``scan_in[38]`` makes the extremes
-at the inputs. Its setup constraint is 239.7 ps nominal against the model's
--15.5 ps, and its hold constraint -140.9 ps against -36.1 ps, on the path into
-bank 0's ``u_queue.g_entry[3].entry[29]_reg/SI`` that fails flat timing in run
-V4. ``scan_in[157]`` differs by 10.7 and -13.4 ps. At FF the model's late
-clock-to-output lies 16.8 to 66.1 ps after the flat early arrival, the most at
-``s_axis_tready``. A chip-level analysis with this model must therefore add the
-engine's derates and uncertainty, and must not take the fast model's
-clock-to-output as a hold figure. The ports that pass into a bank are timed
-better with the netlists.
+nominal to 0.1 ps, and the clock-to-output at SS of the top's own last
+registers agrees to 4.4 ps. The figures with the SDC differ from these by the
+derates and the uncertainty. The extremes at the inputs are the scan inputs
+that pass into a bank. The model's setup check at ``scan_in[157]``, the ring
+chain of bank 7, is 4,843.9 ps in ``func`` against 103.8 ps flat: the bank's
+view raises the setup check of its ring chain's scan input to the shift
+budget in both modes (*Port budgets of the bank partition*), and the top's
+model carries that check out to its port. ``scan_in[38]`` gives -135.0 ps in
+nominal setup and -74.5 ps in nominal hold. At FF the model's late
+clock-to-output lies 15.1 to 136.1 ps after the flat early arrival, the most
+at ``s_axis_tready``. A chip-level analysis with this model must therefore add
+the engine's derates and uncertainty, must not take the fast model's
+clock-to-output as a hold figure, and should time the scan inputs that pass
+into a bank with the netlists.
 
 Run times
 ~~~~~~~~~
+
+On the build of run W2, with four threads, ``make handoff`` took 5 min 14 s:
+13 s for the top's copies and GDS check, 17 s for its abstract, 154 s for
+its three timing models and 126 s for the check against flat timing.
 
 On the build of runs R8 and T7, with four threads, the first run of
 ``make handoff`` took 5 min 26 s and failed in the check against flat timing,

@@ -8,9 +8,9 @@ solves the outline from each netlist: at RTL freeze the top die is
 301.428 x 452.250 um and a bank 111.888 x 94.500 um (*Celesta-DDE engine
 specification*, section RTL freeze). The protocols behind the ports are given in *Interface of
 the Celesta-DDE engine*. The bank passes the ``signoff`` command in the whole
-run W1 and the top last passed it in run T7, against the older bank views of
-R8; the top of W1 cannot pass it as built, and the project's flat timing
-across both levels and the port budgets missed on R8 and T7 (run V4, below). Slack, power, IR drop and clock insertion
+run W1. The top of run W2 passes every check of it but the clock slew at
+TT on 15 registers, and the project's flat timing across both levels and
+the port budgets miss on a few hold figures (below). Slack, power, IR drop and clock insertion
 are recorded in *Runs*.
 
 Deliverables
@@ -273,8 +273,8 @@ without a port driver, and a comment at the head of each view gives the mean
 clock arrival at the bank's registers at that corner, from which the top
 places each pair's bank clock buffer (*Clock structure*, section Banks). A new
 bank view therefore needs a new top clock tree. The port budgets have been measured
-in the eight placed contexts of the signed-off top, and 16 figures miss (run
-V4; *Port budgets of the bank partition*, section Check against the placed
+in the eight placed contexts of the routed top of run W2, and 12 hold figures
+miss ( *Port budgets of the bank partition*, section Check against the placed
 contexts).
 
 Known limits
@@ -285,20 +285,26 @@ The open items stand in ``signoff/pending``, all of them open.
 * The bank of the whole run W1 passes its sign-off run, with ``--record`` and
   with ``--release`` (+9.9 ps setup, +5.9 ps hold, 0.47% IR drop), at 54.5%
   utilization against the specification's 55.0% to 57.0%.
-* The top of W1 cannot pass sign-off's electrical check: one tie cell drives
-  the constant 1 into ``dsc_data[63]`` of all eight banks, at up to 2.2 ns of
-  slew against the bank views' 100 ps. The top's floorplan at the head gives
-  each load its own tie (trial T11); that top has not been built to sign-off.
-* The last top to pass sign-off is T7 (+5.3 ps setup, +5.7 ps hold, 1.99% of
-  static IR drop on VSS against 2%, threshold-voltage swaps on the routed
-  layout as its last repairs), built against the bank views of R8, which had
-  no input slew limit.
-* Flat timing with extracted parasitics failed on R8 and T7 on one
-  functional-mode path, -151.0 ps from ``scan_in[38]`` to a scan input in
-  bank 0, and the port budgets missed on 16 figures (run V4). The flow has
-  changed for both since; neither has been measured on W1 yet.
-* The latency, scan shift, four-state and SLVT checks pass on R8 and T7
-  (run V4); they have not yet run on W1.
+* The top of run W2 passes every sign-off check but one (+5.3 ps setup,
+  +5.6 ps hold, 1.17% and 1.34% of static IR drop on VDD and VSS against 2%,
+  no router marker): 15 port registers read up to 83.6 ps of clock slew at TT
+  against 60, on five leaf nets whose driver stands 40 to 90 um away. The
+  clock tree stage at commit ``2fbd73d`` gives them leaf buffers; that top
+  is being built again (run W3).
+* Flat timing with sign-off's extraction of W2 passes in functional mode
+  (+5.8 ps setup, +3.8 ps hold, in all eight contexts) and in shift setup,
+  and misses shift hold by 2.8 ps on a path from ``scan_en`` to the scan
+  enable pin of ``u_ring_reset_sync.capture_reg``, which sign-off holds at 1
+  by case analysis.
+* The port budgets of W2: every setup figure is met; 12 hold figures on the
+  bank's outputs ``rsp_*`` and ``req_free`` miss by 4.5 to 24.8 ps, the
+  same in both modes, where functional flat timing meets hold on every path
+  (*Port budgets of the bank partition*, section Check against the placed
+  contexts).
+* The top's floorplan check places pair 3's banks 18 nm above the core's
+  north edge, against 5 nm allowed.
+* The latency, scan shift, four-state and SLVT checks pass on the routed
+  netlists of W1's bank and W2's top.
 
 * Area left unused by the floorplan: the foot band beside the spine has
   held no cells since run P5, where the front end and the merge unit
@@ -310,9 +316,11 @@ The open items stand in ``signoff/pending``, all of them open.
 These limits follow from the flow itself:
 
 * The top's Liberty model, written by ``write_timing_model`` with the banks'
-  models, holds scalar checks at its pins. On T7 it read up to 255 ps more
-  input setup than flat timing on ``scan_in[38]`` (*Hand-off views*), so the
-  chip should time the engine's ports with the netlists and SPEF where a
+  models, holds scalar checks at its pins. On W2 its input setup checks
+  differ from flat timing by up to 254.3 ps at ``scan_en`` in shift mode
+  (flat the larger), and by 4,740.1 ps at ``scan_in[157]`` (the model the
+  larger, a check raised to the bank's shift budget; *Hand-off views*), so
+  the chip should time the engine's ports with the netlists and SPEF where a
   figure is close.
 * Each SPEF is one extraction, read for every corner.
 * The SRAM views are typical only and their cells are empty in the GDS.

@@ -315,6 +315,79 @@ databases were not read for it here. The routed bank's utilization fails, as in 
     utilization, cells over core less macros: 3227.9 / (10132.3 - 4213.4) = 54.5%
     FAIL utilization: 54.5% within 55.0% to 57.0% (routed)
 
+Hand-off views from W2
+----------------------
+
+``make HANDOFF_THREADS=4 handoff`` ran in the same clone on W2's databases
+and sign-off outputs (the bank's part at 1 thread beforehand, 4 s): copies
+and GDS check of the top 13 s, its abstract 17 s, its three timing models
+154 s, the check against flat timing 126 s. The abstract has the netlist's
+659 ports as pins on M5 at their edges and spans, obstructions on M1 to M7,
+and 83 VDD and 84 VSS straps on M8, 27 and 28 on M9. Each timing model has
+the 659 pins, with 326 setup and 324 hold checks.
+
+``liberty_vs_flat.txt``, flat less model over the sampled ports
+(23 input and 16 output figures a column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - With the SDC (ps)
+     - Nominal (ps)
+   * - Input setup, SS
+     - -4,740.1 to +254.3
+     - -4,806.1 to 0.0
+   * - Input hold, FF
+     - -34.4 to +36.3
+     - -74.5 to 0.0
+   * - Clock-to-output, SS
+     - +22.3 to +58.8
+     - -4.4 to +3.5
+   * - Clock-to-output, FF
+     - -159.7 to -37.9
+     - -136.1 to -15.1
+
+Where the first registers are the top's own, the nominal input figures agree
+to 0.1 ps. The extremes are the scan inputs that pass into a bank:
+``scan_in[157]``, the ring chain of bank 7, whose model check carries the
+bank view's setup check raised to the shift budget (4,843.9 ps against
+103.8 ps flat in ``func``), and ``scan_in[38]`` (-135.0 ps nominal), as in
+T7. ``flat_timing.txt`` holds the worst endpoint of each of the 36
+contexts, modes and corners; one is negative, the shift hold of the top
+(-2.78 ps).
+
+Why the clock slew missed
+-------------------------
+
+Read in a scratch session on W2's ``5_cts_clock.odb`` (placement estimate,
+SS): 80 clock pins of ``all_registers`` read over 40 ps. Sixteen are the
+banks' own clock pins, which the script leaves to the bank views' limits;
+the other 64 are register pins on 9 nets, each of them one of the 12 nets to
+which ``flow/clock_leaves.tcl`` had added a leaf buffer. The
+script added each buffer as soon as it had judged a register; the change
+took the estimated wires off that net, so the net's other registers were
+then judged on a net without wires and passed. In W2, ``clkbuf_leaf_11``
+took ``u_top_ring_node.ring_out_data[0]_reg`` off
+``clknet_3_7_0_ring_clk_regs``, whose seven other registers beside it read
+73 to 75 ps on the same estimate and 81.5 to 83.6 ps at sign-off. Setting the
+clock wires' RC to M2 or M3 instead of M5 for the estimate changed none of
+these figures by more than 0.4 ps. The leaf nets were routed mostly on M2
+and M3 (``clknet_3_7_0_ring_clk_regs``: about 73 of 84 um on M3), though
+the flow gives clock nets M4 to M7.
+
+Commit ``2fbd73d`` judges every register before adding any buffer, and gives
+the far registers of one net that stand within 15 um of each other one
+shared buffer. The clock step of the clock tree stage, run again in a
+scratch folder on W2's ``5_cts_tree.odb``, added 22 buffers for 75 registers
+(W2: 12 for 12), after which no register clock pin reads over 40 ps at SS
+on the estimate (one at 40 ps).
+
+Run W3, started at 15:01 in a new clone of ``2fbd73d`` with a copy of
+W2's build folder, takes the top again from its clock tree stage: the tree
+session wrote a database byte-identical to W2's, and the clock and repair
+sessions, global and detailed route and the later stages follow.
+
 Result of W2
 ------------
 
