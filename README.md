@@ -77,9 +77,11 @@ closed, and the top's IR drop is 1.34% against 2% (T7: 1.99%).
 What is open, each in `signoff/pending`:
 
 - `dde_top:clocks:slew/*/TT`: 15 register clock pins of the top over 60 ps
-  at TT. The fix is a leaf buffer beside each far group, or the far
-  registers moved onto the leaf buffers that stand beside them. Either
-  needs a new route of a few nets on the routed top.
+  at TT. The cause is a fault of the clock stage's leaf buffers, which
+  judged each register on an estimate that the previous buffer had made
+  stale; commit `2fbd73d` mends it, and run W3 builds the top again from
+  its clock tree stage with it (`runs/w2_whole_run.rst`, section Why the
+  clock slew missed).
 - `flat_timing`: shift-mode hold -2.8 ps on a path from `scan_en`.
 - `port_budgets`: 12 hold figures on bank outputs.
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
