@@ -284,7 +284,14 @@ The functional-mode path from ``scan_in[38]`` into bank 0, -151.0 ps in V4,
 no longer binds: the worst functional setup path is the top's own, +5.8 ps.
 The shift hold miss is on the scan enable pin of the ring reset
 synchronizer's first stage, which sign-off times with ``scan_en`` held at 1 by
-case analysis and the flat check with ``scan_en`` free. Functional hold across
+case analysis and the flat check with ``scan_en`` free. The flat check gives
+``scan_en`` a minimum input delay of 0 on ``ring_clk`` as well in shift mode
+(``scripts/flat_timing.tcl``), since the ring chains take it on their own
+clock; the flow's constraints time ``scan_en`` against ``clk`` alone, so its
+hold repair never saw this path. The register's clock arrives at 362.4 ps
+at FF, 124.9 ps after the port's reference of 237.5 ps (it has a leaf buffer
+of its own, 157 um from its tree driver), and the path of five buffers from
+the port takes 370.5 ps (``verify_routed/flat_timing/shift.fast.paths``). Functional hold across
 both levels, +3.8 ps, is 1.8 ps under the top's +5.6 ps alone.
 
 Port budgets (``doc/budget_figures.rst``, written by ``make budget-table
