@@ -85,7 +85,7 @@ Timing repair after the tree
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean arrival of the built tree. Setup is
 repaired with a 10 ps margin and hold with a 5 ps margin at both corners.
-Three flow-only settings apply in every stage from the tree on:
+These flow-only settings apply in the stages from the tree on:
 
 - ``scan_en`` is left free in the flow so that the shift paths get hold
   repair, but it is held constant in every sign-off mode. The scan ports
@@ -93,6 +93,25 @@ Three flow-only settings apply in every stage from the tree on:
   ``scan_en`` and ``scan_in*`` get no setup repair.
 - The SRAM clock pins carry 12 ps of hold uncertainty on top of the SDC's
   8 ps, since their views are typical only and signoff derates them by 10%.
+- At the top, ``top_hold_targets`` in ``flow/common.tcl`` adds two hold
+  targets that the SDC leaves out, in the clock tree, global route and ECO
+  stages. Each bank output's earliest clock-to-output arc at FF is set to the
+  bank's mean register arrival, which its view records, plus half the
+  early-to-late spread at the bank's clock pin, with the banks' cell derate
+  lifted: the output then changes where the port budget check counts from,
+  the budget's 0 ps minimum (*Port budgets of the bank partition*). The
+  views give the outputs their real clock-to-output, 120 to 170 ps later, so
+  the repair had passed 12 figures that the check put at -4.5 to -24.8 ps in
+  run W2. And ``scan_en`` is timed on ``ring_clk`` as the flat check times it
+  in shift mode, with a minimum of -25 ps: the flat check's reference counts
+  the banks' registers too and stood 17.7 ps before the top's own at FF in
+  W2, where it read -2.8 ps at ``u_ring_reset_sync.capture_reg/SE`` and the
+  top alone +14.9 ps. On W2's routed top, in a session of its own at 1
+  thread, the 12 outputs then read -13.7 to -34.9 ps (the check's figure
+  less the SDC's 8 ps hold uncertainty, which the figure leaves out, and
+  about 1 ps of the bank's stub), ``scan_en`` to that pin -10.1 ps, and 174
+  endpoints stood under 0 ps at FF (518 under the global route's 12 ps
+  margin), against none without the targets.
 - Hold repair may use the HB delay cells, which the platform's ``*xp*``
   pattern bars. Most hold misses are scan shift paths from QN straight to SI,
   between registers of different gated subtrees. With buffers alone the

@@ -623,7 +623,14 @@ unreadable file, an unparsed line or a crash:
 * A bucket SRAM pair that does not face across exactly 20 um, descriptor SRAMs
   that are not back to back with the inner bucket SRAM, an even bank not west in
   R0 or an odd bank not east in MY, a pair out of order or pair 3 not at the
-  north edge.
+  north edge. ``place_macro`` moves each bank so that its pins, on M4, land on
+  the top's M4 tracks (48 nm pitch): the banks of run W2 moved 6 to 42 nm from
+  the positions that the floorplan asks for, and pair 3's top edge came to
+  stand 18 nm above the core's top. The check therefore holds pair 3's top
+  edge within one M4 track pitch of the core's top. With the 5 nm of every
+  other item it failed W2's placement; with 48 nm it passes it, and it fails
+  a copy of that database with pair 3 moved 0.1 um down (top at 451.088 um
+  against 451.170 um).
 * A channel between partitions wider than 10 um or holding rows, or a fenced
   cell outside its fence.
 * A flop without scan, a chain longer than 350 flops, a chain that mixes clocks,

@@ -204,3 +204,92 @@ proc mend_hold {margin} {
   puts "hold mended with $added delay cells; left for want of setup slack: [lsort -unique $skipped]"
   return $added
 }
+
+# Hold targets of the top that its SDC leaves out, for the flow's own repair after the
+# SDC is read with the tree built (sign-off and the port budget check read no part of it):
+#
+# The bank's outputs at their hold budget. The port budget document counts a bank
+# output's time outside the bank from the mean clock arrival at the bank's registers,
+# taken midway between early and late, with 0 ps as its minimum: the top must hold a
+# result or credit that changes as the bank's registers are clocked. The bank's views
+# give each output the clock-to-output of its own registers, 120 to 170 ps more at FF,
+# so the top's repair passed 12 port budget figures that the check put at -4.5 to
+# -24.8 ps (run W2). Each output's earliest arc is therefore set to the bank's mean
+# register arrival recorded in its view, plus the spread from the early arrival at the
+# bank's clock pin to the midway one; the banks' cell derate is lifted so that the arc
+# stands as set. The repair then also keeps the SDC's 8 ps hold uncertainty, which the
+# budget figure leaves out. On W2's routed top this read -21.8 to -43.0 ps at those 12
+# outputs with the derate still on.
+#
+# scan_en on ring_clk. In shift mode each chain takes scan_en on its own clock, so the
+# flat check times it against ring_clk as well as clk, while the SDC times it on clk
+# alone. Its reference counts the banks' registers too, and stood 17.7 ps before the
+# top's own at FF in run W2, where the flat check read -2.8 ps at
+# u_ring_reset_sync.capture_reg/SE and the top alone +14.9 ps. The flow gives scan_en
+# a ring_clk minimum of -25 ps, the 17.7 ps and a margin.
+set scan_en_ring_hold_margin 25.0
+proc top_hold_targets {} {
+  if {$::level ne "dde_top"} {
+    return
+  }
+  if {"fast" ni $::corners} {
+    error "the bank outputs' hold budget is set at the fast corner, which is not loaded"
+  }
+  sta::worst_slack_cmd min
+  set banks [get_cells u_bank*]
+  set arcs {}
+  foreach corner {fast} {
+    set fh [open $::bank_dir/abstract/dde_bank_$corner.lib]
+    set head [read $fh 400]
+    close $fh
+    if {![regexp {register mean clock arrival: clk ([-0-9.]+) ps, ring_clk ([-0-9.]+) ps} $head -> mean(clk) \
+          mean(ring_clk)]} {
+      error "no register mean clock arrival in the bank's $corner view"
+    }
+    foreach bank $banks {
+      set name [get_full_name $bank]
+      foreach clock {clk ring_clk} {
+        set clock_pin [get_pins $name/$clock]
+        set vertex [lindex [$clock_pin vertices] 0]
+        set times {}
+        foreach side {min max} {
+          set paths [$vertex path_iterator rise $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {[string match "* $corner *(clock prop)*" [$path tag]]} {
+              lappend times [expr {[$path arrival] * 1e12}]
+            }
+          }
+          $paths finish
+        }
+        if {![llength $times]} {
+          error "no $corner clock arrival at $name/$clock"
+        }
+        set early [tcl::mathfunc::min {*}$times]
+        set spread [expr {([tcl::mathfunc::max {*}$times] - $early) / 2}]
+        set launch($clock) [expr {$mean($clock) + $spread}]
+      }
+      foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set port [get_property $pin lib_pin_name]
+        set clock [expr {[regexp {^(ring_|scan_out\[14\])} $port] ? "ring_clk" : "clk"}]
+        lappend arcs $corner [get_pins $name/$clock] $pin $launch($clock)
+      }
+    }
+  }
+  # set once every arrival is read, since a change leaves the timing stale
+  set_timing_derate -early 1.0 -cell_delay $banks
+  foreach {corner clock_pin pin delay} $arcs {
+    set_assigned_delay -cell -min -scene $corner -from $clock_pin -to $pin $delay
+  }
+  set assigned [expr {[llength $arcs] / 4}]
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$::ring_clock -max $::scan_budget -add_delay $scan_enable
+  set_input_delay {*}$::ring_clock -min [expr {-$::scan_en_ring_hold_margin}] -add_delay $scan_enable
+  set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+  puts "top hold targets: $assigned bank output arcs at the budget, scan_en on ring_clk at\
+    -$::scan_en_ring_hold_margin ps"
+}

@@ -21,6 +21,7 @@ if {[llength $ram_clock_pins]} {
   set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
 }
 estimate_parasitics -placement
+top_hold_targets
 set port_report $stage_dir/reports/5_cts_ports.rpt
 file delete $port_report
 port_reference_report $port_report "before repair"

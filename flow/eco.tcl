@@ -25,6 +25,7 @@ set reports $stage_dir/reports
 # The top's scan inputs cross the die to the banks, so the top repairs their setup in
 # functional mode, where sign-off times them too.
 set_false_path -setup -from [get_ports [dict get {dde_bank {scan_en scan_in*} dde_top scan_en} $level]]
+top_hold_targets
 set port_report $reports/5_3_eco_ports.rpt
 file delete $port_report
 port_reference_report $port_report "extracted, before the ECO"

@@ -28,6 +28,7 @@ if {[llength $ram_clock_pins]} {
   set_clock_uncertainty -hold [expr {8 + 12}] $ram_clock_pins
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+top_hold_targets
 
 estimate_parasitics -global_routing
 set port_report $reports/5_1_grt_ports.rpt
