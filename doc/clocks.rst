@@ -111,7 +111,14 @@ These flow-only settings apply in the stages from the tree on:
   less the SDC's 8 ps hold uncertainty, which the figure leaves out, and
   about 1 ps of the bank's stub), ``scan_en`` to that pin -10.1 ps, and 174
   endpoints stood under 0 ps at FF (518 under the global route's 12 ps
-  margin), against none without the targets.
+  margin), against none without the targets. The clock tree repair was then
+  run with the targets at 1 thread on the tree of run W3
+  (``5_cts_clock.odb``, built at commit ``2fbd73d``): it inserted 2,004 hold
+  cells (W3's own stage: 1,971), setup stayed at +2.8 ps at SS and hold at
+  +4.8 ps at FF, and 62,230 cells (W3: 62,005). With the targets read on
+  each database, the 12 outputs went from -36.8 to +6.4 ps on W3's own
+  ``5_cts.odb`` to +6.4 to +49.3 ps, ``scan_en`` to the synchronizer from
+  +9.7 to +48.3 ps, and the endpoints under 0 ps at FF from 198 to none.
 - Hold repair may use the HB delay cells, which the platform's ``*xp*``
   pattern bars. Most hold misses are scan shift paths from QN straight to SI,
   between registers of different gated subtrees. With buffers alone the
