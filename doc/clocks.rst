@@ -119,6 +119,13 @@ These flow-only settings apply in the stages from the tree on:
   each database, the 12 outputs went from -36.8 to +6.4 ps on W3's own
   ``5_cts.odb`` to +6.4 to +49.3 ps, ``scan_en`` to the synchronizer from
   +9.7 to +48.3 ps, and the endpoints under 0 ps at FF from 198 to none.
+  Global route then ran on that database with the targets, also at 1 thread
+  (110 min): no overflow, setup +30.6 ps at SS and hold +9.0 ps at FF
+  (W3's own stage: +33.2 and +10.5 ps), 66,406 cells (W3: 66,201). With
+  the targets, on the placement estimate, the 12 outputs read +20.7 to
+  +66.6 ps, ``scan_en`` to the synchronizer +27.0 ps, and no endpoint stood
+  under 0 ps at FF. Detailed route, the ECO and the flat checks of a top
+  built with the targets are still to run.
 - Hold repair may use the HB delay cells, which the platform's ``*xp*``
   pattern bars. Most hold misses are scan shift paths from QN straight to SI,
   between registers of different gated subtrees. With buffers alone the

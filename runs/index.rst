@@ -362,6 +362,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.7%
      - 66,169
      - ``w2_whole_run.rst``
+   * - W3 top
+     - top
+     - sign-off (PASS), netlist and floorplan checks
+     - +2.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 19.7%
+     - 66,201
+     - ``w3_top_clock_leaves.rst``
    * - C1
      - both
      - CI steps
