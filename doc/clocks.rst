@@ -158,11 +158,17 @@ the tree, as in its routed run R5, whose clock checks pass.
 
 Setup at the slow corner came out 30 to 40 ps worse on the extracted layout
 than on the global route's estimate, so the repair after global routing works
-to a setup margin of 25 ps and a slew margin of 20% in the bank and 40% at the
-top, where three pins of T3 stood over the limit on the extracted wires. The
-hold repair that follows costs setup, so setup is repaired again when it falls
-below 15 ps in the bank or 25 ps at the top (in the bank's first attempt at
-the whole run W1, hold repair took it from +25.2 to +3.6 ps). The
+to a setup margin of 25 ps in the bank and a slew margin of 20% in the bank and
+40% at the top, where three pins of T3 stood over the limit on the extracted
+wires. The hold repair that follows costs setup, so setup is repaired again
+when it falls below 15 ps in the bank (in the bank's first attempt at the whole
+run W1, hold repair took it from +25.2 to +3.6 ps). At the top the extracted
+wires read 43.6 ps (W2) and 42.3 ps (W3) worse for setup than the estimate, and
+the stage ended at +30.5 and +33.2 ps after hold repair, so the ECO's
+threshold-voltage swaps made the margin (+5.3 and +2.0 ps). The top now
+repairs setup to 60 ps at this stage and again to
+65 ps when hold repair leaves it under 55 ps, so that the extracted wires start
+near +10 ps; no top has been routed with these margins yet. The
 top's ECO stage also swaps the driver of each net over the slew limit to a
 faster threshold voltage (R to L to SL), without moving a cell.
 

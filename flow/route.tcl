@@ -50,12 +50,15 @@ estimate_parasitics -global_routing
 
 # The extracted wires read up to 8 ps worse for hold at FF than this estimate (run R2).
 # At the top they read 27 ps worse for setup (run T6: +2.2 ps here, -24.5 ps extracted),
-# so the top repairs to 45 ps here and leaves the ECO a small fix.
-set setup_margin [dict get {dde_bank 25 dde_top 45} $level]
+# and 43.6 and 42.3 ps worse in runs W2 and W3, which left this stage at +30.5 and
+# +33.2 ps after its hold repair and the ECO's swaps at +5.3 and +2.0 ps. So the top
+# repairs to 60 ps here, with a floor of 55 ps after hold repair, to reach the
+# extracted wires near +10 ps and leave the ECO a small fix.
+set setup_margin [dict get {dde_bank 25 dde_top 60} $level]
 # In the bank, hold repair took setup from +25.2 to +3.6 ps in the first attempt at the
 # whole run W1, which stopped there; R9 had lost 12.7 ps from this stage to sign-off. The
 # bank's floor is therefore 15 ps.
-set setup_floor [dict get {dde_bank 15.0 dde_top 25.0} $level]
+set setup_floor [dict get {dde_bank 15.0 dde_top 55.0} $level]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 12
@@ -67,7 +70,7 @@ estimate_parasitics -global_routing
 
 # Hold repair took the top's setup from -17.9 to -59.1 ps (run T1), and a second setup
 # pass on that database brought it back to -15.3 ps, so setup is repaired again where it
-# falls below its floor (15 ps in the bank, 25 ps at the top).
+# falls below its floor (15 ps in the bank, 55 ps at the top).
 if {[sta::worst_slack_scene slow max] * 1e12 < $setup_floor} {
   repair_timing -setup -setup_margin [expr {$setup_floor + 10}] -repair_tns 100
   global_route -start_incremental
