@@ -50,7 +50,9 @@ run from an empty build that the release needs.
   and `scan_en` timed on `ring_clk`. Run with it on W3's tree, the clock
   tree and global route stages left no endpoint under 0 ps with the
   targets, at the same setup (*Clock structure*, section Timing repair
-  after the tree); a top routed with it is still to come.
+  after the tree); a top routed with it is still to come. Commit `a3da160`
+  raises the top's setup target at global route from 45 to 60 ps, since
+  the extracted wires read 42 to 44 ps worse there in W2 and W3.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
