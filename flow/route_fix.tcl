@@ -158,11 +158,225 @@ proc route_again {report fh} {
   error "detailed route failed four times on pins without access"
 }
 
+# The layers of a supply shape: a via's two metals, or a wire's own layer.
+proc sbox_layers {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$box getTechLayer] getName]]
+}
+
+proc boxes_touch {a b} {
+  return [expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax]
+                && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}]
+}
+
+# A marker between a signal net and the grid's via stack from a rail up to a strap.
+# Run W4 left two such markers after 15 passes, both on M3 where a signal wire ran
+# against the M3 enclosure of a VSS stack from an M2 rail to an M5 strap (the via's
+# M3 enclosure reaches 1 nm past the fill shape that the grid generator put beside it).
+# Routing those nets again means a whole detailed route of the top, since the router's
+# first passes cover the whole die: 17 to 28 minutes a pass in W4, and its second pass
+# stopped with DRT-1231 on an untouched pin. One stack out of the strap's hundreds
+# carries little current, so the stack at the marker is taken off instead: the vias and
+# fill shapes of the supply net that touch the marker on its layer, and the vias joined
+# to them through layers that hold no rail or strap of that net there. The rail and the
+# strap stay. Returns the shapes taken off, or an empty list when the marker is not of
+# this kind (then the marker goes to the route below).
+proc supply_stack {marker} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $marker type layer x0 y0 x1 y1 sources
+  set supply ""
+  set signals 0
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      return {}
+    }
+    set net [find_named net $name]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      set supply $net
+    } elseif {[signal_net $net]} {
+      incr signals
+    }
+  }
+  if {$supply eq "" || $signals != 1 || [llength $sources] != 2} {
+    return {}
+  }
+  set mark [odb::Rect]
+  $mark init [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  # the supply's shapes within a micron of the marker
+  set near [odb::Rect]
+  $near init [expr {[$mark xMin] - $dbu}] [expr {[$mark yMin] - $dbu}] \
+    [expr {[$mark xMax] + $dbu}] [expr {[$mark yMax] + $dbu}]
+  set shapes {}
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {[boxes_touch $box $near]} {
+        lappend shapes $box
+      }
+    }
+  }
+  # rails and straps there: their layers end the stack
+  set stop {}
+  set seeds {}
+  foreach box $shapes {
+    set kind [$box getWireShapeType]
+    if {![$box isVia] && $kind in {STRIPE FOLLOWPIN RING COREWIRE}} {
+      lappend stop [[$box getTechLayer] getName]
+    }
+    if {[boxes_touch $box $mark] && $layer in [sbox_layers $box]} {
+      if {![$box isVia] && $kind ne "DRCFILL"} {
+        # the marker lies against a rail or strap itself
+        return {}
+      }
+      lappend seeds $box
+    }
+  }
+  if {$layer in $stop || ![llength $seeds]} {
+    return {}
+  }
+  set stack $seeds
+  set frontier $seeds
+  while {[llength $frontier]} {
+    set next {}
+    foreach member $frontier {
+      set joined {}
+      foreach l [sbox_layers $member] {
+        if {$l ni $stop} {
+          lappend joined $l
+        }
+      }
+      foreach box $shapes {
+        if {$box in $stack || !([$box isVia] || [$box getWireShapeType] eq "DRCFILL")
+            || ![boxes_touch $box $member]} {
+          continue
+        }
+        set shared 0
+        foreach l [sbox_layers $box] {
+          if {$l in $joined} {
+            set shared 1
+          }
+        }
+        if {$shared} {
+          lappend stack $box
+          lappend next $box
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $supply $stack]
+}
+
+# router markers in a window of the database as it stands, by the router's own check
+proc window_markers {x0 y0 x1 y1 file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  file delete $file
+  drt::check_drc_cmd $file [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] ""
+  if {![file exists $file]} {
+    error "the router's check wrote no report $file"
+  }
+  return [read_markers $file]
+}
+
 set fh [open $reports/5_2_fix.rpt w]
 puts $fh "level $level, $::env(THREADS) threads"
 set report $reports/5_2_route_drc.rpt
 set markers [read_markers $report]
 puts $fh "after the detailed route: [llength $markers] markers"
+# Markers against a supply via stack: the stack is taken off, and the router's check
+# on the window around each such marker must show, against the same check on the
+# database before the change, the marker gone and no new marker; otherwise the stage
+# stops. The router reads the design once a session, so the check before the change
+# runs in a session of its own on the detailed route's database.
+set left {}
+set stacks {}
+foreach marker $markers {
+  set found [supply_stack $marker]
+  if {[llength $found]} {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    lappend stacks [list $marker {*}$found \
+      [list [expr {$x0 - 2}] [expr {$y0 - 2}] [expr {$x1 + 2}] [expr {$y1 + 2}]]]
+  } else {
+    lappend left $marker
+  }
+}
+if {[llength $stacks]} {
+  set script $reports/5_2_fix_stack_before.tcl
+  set child [open $script w]
+  puts $child "read_db $stage_dir/5_2_route.odb"
+  puts $child "set_routing_layers -signal M2-$top_layer -clock M4-$top_layer"
+  set count 0
+  foreach entry $stacks {
+    incr count
+    set window [lindex $entry 3]
+    puts $child "drt::check_drc_cmd $reports/5_2_fix_stack_${count}_before.rpt\
+      [lmap v $window {expr {round($v * $dbu)}}] {}"
+  }
+  close $child
+  exec openroad -threads $::env(THREADS) -no_init -exit $script > $reports/5_2_fix_stack_before.log 2>@1
+  set count 0
+  foreach entry $stacks {
+    incr count
+    lassign $entry marker supply stack window
+    set names($count) {}
+    foreach box $stack {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        lappend names($count) [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+      } else {
+        lappend names($count) "[[$box getTechLayer] getName] [$box getWireShapeType]"
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+  set count 0
+  foreach entry $stacks {
+    incr count
+    lassign $entry marker supply stack window
+    lassign $marker type layer x0 y0 x1 y1 sources
+    set file $reports/5_2_fix_stack_${count}_before.rpt
+    if {![file exists $file]} {
+      error "the router's check wrote no report $file"
+    }
+    set before [read_markers $file]
+    set after [window_markers {*}$window $reports/5_2_fix_stack_${count}_after.rpt]
+    set gone 1
+    foreach m $after {
+      if {[lindex $m 1] eq $layer && [lindex $m 2] == $x0 && [lindex $m 3] == $y0
+          && [lindex $m 4] == $x1 && [lindex $m 5] == $y1} {
+        set gone 0
+      }
+    }
+    set new {}
+    foreach m $after {
+      if {$m ni $before} {
+        lappend new $m
+      }
+    }
+    puts $fh "supply stack: $type on $layer at ($x0, $y0) - ($x1, $y1), $sources:\
+      [llength $stack] shapes of [$supply getName] taken off ([join $names($count) {, }]);\
+      the router's check in the window ([join $window {, }]): [llength $before] markers before,\
+      [llength $after] after, [llength $new] new"
+    flush $fh
+    if {!$gone || [llength $new]} {
+      close $fh
+      error "the marker at ($x0, $y0) on $layer stays, or new markers came, after its supply\
+        stack was taken off: $new"
+    }
+  }
+}
+set markers $left
 set rounds 3
 for {set round 1} {$round <= $rounds && [llength $markers]} {incr round} {
   set nets {}
@@ -196,6 +410,17 @@ foreach marker $markers {
 puts $fh "router violations [llength $markers] after the repair"
 puts $fh "[expr {[clock seconds] - $::env(STAGE_START)}] s"
 close $fh
-file copy -force $report $reports/5_2_fix_drc.rpt
+# the markers left, in the router's format: the last route's report, or those that
+# no route has seen again
+if {$report ne "$reports/5_2_route_drc.rpt"} {
+  file copy -force $report $reports/5_2_fix_drc.rpt
+} else {
+  set drc [open $reports/5_2_fix_drc.rpt w]
+  foreach marker $markers {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    puts $drc "violation type: $type\n\tsrcs: [join $sources { }]\n\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
+  }
+  close $drc
+}
 
 write_db $stage_dir/5_2_fix.odb
