@@ -236,13 +236,29 @@ if {$level eq "dde_top"} {
       lassign $path endpoint slack pins
       set best ""
       set best_slack $hold_setup_floor
+      # Only the data part of the path: its pins from the startpoint on, which is a port,
+      # a register or a bank. A clock buffer ahead of the launching register is left
+      # alone, since it clocks every register below it: in run W4 the swaps chose such
+      # buffers up to the tree's root, 596 in six rounds, and moved the mean arrival of
+      # clk by 106 ps at SS, which left hold at -41.7 ps.
+      set data 0
       foreach pin $pins {
         # ports have no "/" in their names (is_top_level_port crashed on one here)
-        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} {
+        if {[string first / [get_full_name $pin]] < 0} {
+          set data 1
           continue
         }
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
+        if {!$data} {
+          if {[$master isBlock] || [is_register $inst]} {
+            set data 1
+          }
+          continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
         if {[$master isBlock] || [is_register $inst] || [string match ICG* [$master getName]]
             || [dict exists $chosen [$inst getName]] || ![regexp {_(L|SL)$} [$master getName]]} {
           continue
@@ -260,12 +276,29 @@ if {$level eq "dde_top"} {
     if {![dict size $chosen]} {
       break
     }
+    # a round that leaves the worst hold or setup slack lower than before is taken back
+    set hold_before [worst min]
+    set setup_before [worst max]
+    set swapped {}
     dict for {name entry} $chosen {
       lassign $entry inst endpoint slack setup_slack
-      set master [[$inst getMaster] getName]
+      set master [$inst getMaster]
       set new [swap_flavour $inst slower]
+      if {$new ne ""} {
+        lappend swapped $inst $master
+      }
       puts $fh [format "hold round %d: %s %s to %s, for %s at %+.1f ps (setup slack %.1f ps)" $round $name \
-        $master $new $endpoint $slack $setup_slack]
+        [$master getName] $new $endpoint $slack $setup_slack]
+    }
+    set hold_after [worst min]
+    set setup_after [worst max]
+    if {$hold_after < $hold_before || ($setup_after < $setup_before && $setup_after < 0)} {
+      foreach {inst master} $swapped {
+        $inst swapMaster $master
+      }
+      puts $fh [format "hold round %d taken back: worst hold %+.1f to %+.1f ps, worst setup %+.1f to %+.1f ps" \
+        $round $hold_before $hold_after $setup_before $setup_after]
+      break
     }
   }
   set left [hold_ends]
