@@ -236,26 +236,34 @@ if {$level eq "dde_top"} {
       lassign $path endpoint slack pins
       set best ""
       set best_slack $hold_setup_floor
-      # Only the data part of the path: its pins from the startpoint on, which is a port,
-      # a register or a bank. A clock buffer ahead of the launching register is left
-      # alone, since it clocks every register below it: in run W4 the swaps chose such
-      # buffers up to the tree's root, 596 in six rounds, and moved the mean arrival of
-      # clk by 106 ps at SS, which left hold at -41.7 ps.
-      set data 0
-      foreach pin $pins {
+      # Only the data part of the path: the pins after the last register or bank pin
+      # ahead of the endpoint, which are the launching register's (or bank's) output
+      # and the logic after it; on a path from an input port, every pin after the
+      # port. A clock buffer ahead of the launching register is left alone, since it
+      # clocks every register below it: in run W4 the swaps chose such buffers up to
+      # the tree's root, 596 in six rounds, and moved the mean arrival of clk by 106 ps
+      # at SS, which left hold at -41.7 ps.
+      set start 0
+      for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+        set pin [lindex $pins $i]
+        if {[string first / [get_full_name $pin]] < 0} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [is_register $inst]} {
+          set start [expr {$i + 1}]
+        }
+      }
+      if {$start == 0} {
+        set start 1
+      }
+      foreach pin [lrange $pins $start end] {
         # ports have no "/" in their names (is_top_level_port crashed on one here)
         if {[string first / [get_full_name $pin]] < 0} {
-          set data 1
           continue
         }
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
-        if {!$data} {
-          if {[$master isBlock] || [is_register $inst]} {
-            set data 1
-          }
-          continue
-        }
         if {[get_property $pin direction] ne "output"} {
           continue
         }
