@@ -243,6 +243,13 @@ if {$level eq "dde_top"} {
       # clocks every register below it: in run W4 the swaps chose such buffers up to
       # the tree's root, 596 in six rounds, and moved the mean arrival of clk by 106 ps
       # at SS, which left hold at -41.7 ps.
+      # the path's pins come from the endpoint back to the clock source
+      if {[get_full_name [lindex $pins 0]] eq $endpoint} {
+        set pins [lreverse $pins]
+      }
+      if {[get_full_name [lindex $pins end]] ne $endpoint} {
+        error "the hold path to $endpoint does not end there"
+      }
       set start 0
       for {set i 0} {$i < [llength $pins] - 1} {incr i} {
         set pin [lindex $pins $i]
