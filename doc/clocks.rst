@@ -168,7 +168,9 @@ the stage ended at +30.5 and +33.2 ps after hold repair, so the ECO's
 threshold-voltage swaps made the margin (+5.3 and +2.0 ps). The top now
 repairs setup to 60 ps at this stage and again to
 65 ps when hold repair leaves it under 55 ps, so that the extracted wires start
-near +10 ps; no top has been routed with these margins yet. The
+near +10 ps. In run W4, the first top routed with these margins, the stage
+ended at +37.1 ps and the extracted wires read +32.9 ps, so the ECO needed no
+setup swap and the final top reads +24.9 ps. The
 top's ECO stage also swaps the driver of each net over the slew limit to a
 faster threshold voltage (R to L to SL), without moving a cell.
 
@@ -421,8 +423,10 @@ Flow
        by threshold-voltage swaps alone where they suffice; at the top, which
        is never routed again here, swaps alone: drivers over the slew limit
        and port-register clock buffers one flavour faster, cells on hold
-       paths under 5 ps one flavour slower where 40 ps of setup slack remain,
-       then the resizer's swaps for setup
+       paths under 5 ps one flavour slower where 40 ps of setup slack remain
+       (cells after the launching register or input port only, never the
+       clock tree that launches; a round that lowers the worst slack is
+       swapped back), then the resizer's swaps for setup
    * - ``make final-LEVEL``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``

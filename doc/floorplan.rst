@@ -432,6 +432,18 @@ figure rather than a hand estimate.
 
 Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry power only.
 
+The grid joins each M2 rail to each M5 strap that crosses it by a stack of
+V2, V3 and V4 cuts with M3 and M4 enclosures, and the grid generator puts an
+M3 fill shape beside each stack's V3 enclosure, which reaches 1 nm past it.
+Run W4's detailed route left two markers there, a short and a spacing on M3
+between a signal wire and a VSS stack. The marker repair stage
+(``flow/route_fix.tcl``) takes off such a stack (its four shapes) where a
+marker lies between one signal net and the stack, and keeps the rail and the
+strap; the strap still meets the rails above and below every 0.54 um. It
+checks the window around the marker with the router's own check before and
+after, and stops if the marker stays or a new one comes. The static drop
+check of the top judges the grid with those stacks taken off.
+
 Bank views for the top
 ~~~~~~~~~~~~~~~~~~~~~~
 

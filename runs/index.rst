@@ -373,6 +373,28 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.7%
      - 66,201
      - ``w3_top_clock_leaves.rst``
+   * - W4 bank
+     - bank
+     - whole run from an empty build: sign-off (PASS, ``--record``)
+     - +9.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 54.5%
+     - 21,208
+     - ``w4_whole_run.rst``
+   * - W4 top
+     - top
+     - whole run from an empty build: sign-off (PASS, ``--record``)
+     - +24.9
+     - 0
+     - +1.3
+     - 0
+     - 2, 0 after repair
+     - 19.8%
+     - 66,527
+     - ``w4_whole_run.rst``
    * - C1
      - both
      - CI steps

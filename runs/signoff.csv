@@ -16,16 +16,16 @@ dde_bank,timed_endpoints,18374
 dde_bank,wire_length_um,119310
 dde_top,bench_bytes_per_cycle,16
 dde_top,bench_cycles,25456
-dde_top,cell_area_um2,9715.25
+dde_top,cell_area_um2,9755.52
 dde_top,core_area_um2,134698
 dde_top,die_area_um2,136321
 dde_top,excepted_endpoints,396
 dde_top,exceptions,9
-dde_top,hold_slack_ns,0.005462
+dde_top,hold_slack_ns,0.001299
 dde_top,max_delays_ns,0.941
 dde_top,period_ns,0.941
-dde_top,power_mw,201.791
-dde_top,setup_slack_ns,0.002165
+dde_top,power_mw,201.799
+dde_top,setup_slack_ns,0.024858
 dde_top,synth_cells,46373
 dde_top,timed_endpoints,49390
-dde_top,wire_length_um,663749
+dde_top,wire_length_um,664803
