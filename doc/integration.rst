@@ -7,9 +7,9 @@ eight times in four pairs mirrored across a central spine. The floorplan stage
 solves the outline from each netlist: at RTL freeze the top die is
 301.428 x 452.250 um and a bank 111.888 x 94.500 um (*Celesta-DDE engine
 specification*, section RTL freeze). The protocols behind the ports are given in *Interface of
-the Celesta-DDE engine*. The bank passes the ``signoff`` command in the whole
-run W1, and the top in run W3; the project's flat timing across both
-levels and the port budgets miss on a few hold figures (below). Slack, power, IR drop and clock insertion
+the Celesta-DDE engine*. Both levels pass the ``signoff`` command in the whole
+run W4; the project's flat timing across both levels passes, and one port
+budget figure misses (below). Slack, power, IR drop and clock insertion
 are recorded in *Runs*.
 
 Deliverables
@@ -272,38 +272,39 @@ without a port driver, and a comment at the head of each view gives the mean
 clock arrival at the bank's registers at that corner, from which the top
 places each pair's bank clock buffer (*Clock structure*, section Banks). A new
 bank view therefore needs a new top clock tree. The port budgets have been measured
-in the eight placed contexts of the routed top of run W3, and 13 hold figures
-miss ( *Port budgets of the bank partition*, section Check against the placed
-contexts).
+in the eight placed contexts of the routed top of run W4: every hold figure
+is met, and one functional-mode setup figure misses (*Port budgets of the
+bank partition*, section Check against the placed contexts).
 
 Known limits
 ------------
 
 The open items stand in ``signoff/pending``, all of them open.
 
-* The bank of the whole run W1 passes its sign-off run, with ``--record`` and
-  with ``--release`` (+9.9 ps setup, +5.9 ps hold, 0.47% IR drop), at 54.5%
-  utilization against the specification's 55.0% to 57.0%.
-* The top of run W3 passes its sign-off run with ``--record`` (+2.2 ps setup,
-  +5.5 ps hold, 1.17% and 1.34% of static IR drop on VDD and VSS against 2%,
-  clock slew 43.2 ps at TT against 60, no router marker). Its setup margin
-  is thin: the worst path is a scan input into bank 0 in functional mode.
-* Flat timing with sign-off's extraction of W3 passes in functional mode
-  (+13.3 ps setup, +4.6 ps hold, in all eight contexts) and in shift setup,
-  and misses shift hold by 0.02 ps on a path from ``scan_en`` to the scan
-  enable pin of ``u_ring_reset_sync.capture_reg``, which sign-off holds at 1
-  by case analysis.
-* The port budgets of W3: every setup figure is met; 13 hold figures on the
-  bank's outputs ``rsp_*`` and ``req_free`` miss by 4.5 to 31.3 ps, the
-  same in both modes, where functional flat timing meets hold on every path
-  (*Port budgets of the bank partition*, section Check against the placed
-  contexts). The flow of commit ``2ddfc1a`` aims the top's hold repair at
-  both misses; no top has been routed with it yet.
+* The bank of the whole run W4 (the same databases as W1) passes its
+  sign-off run, with ``--record`` and with ``--release`` (+9.9 ps setup,
+  +5.9 ps hold, 0.47% IR drop), at 54.5% utilization against the
+  specification's 55.0% to 57.0%.
+* The top of run W4 passes its sign-off run with ``--record`` (+24.9 ps
+  setup, +1.3 ps hold, 1.17% and 1.34% of static IR drop on VDD and VSS
+  against 2%, clock slew 43.9 ps at TT against 60, no router marker after
+  the marker repair). Its hold margin is thin: the worst hold paths run from
+  one ``u_front.u_rabin`` register straight into another.
+* Two VSS via stacks of the top's grid, from an M2 rail to the M5 strap at
+  x = 174.88 um (y = 184.14 and 186.84 um), are taken off by the marker
+  repair, where signal wires ran against them (run W4).
+* Flat timing with sign-off's extraction of W4 passes in both modes in all
+  eight contexts (functional +18.0 ps setup and +1.3 ps hold, shift
+  +146.1 ps and +1.3 ps).
+* The port budgets of W4: every hold figure is met (at least +14.3 ps); the
+  functional-mode setup figure of bank 0's ``scan_out[14]``, the ring
+  chain's output on ``ring_clk``, reads 478.9 ps against 470 ps, where the
+  scan ports carry no data (*Port budgets of the bank partition*).
 * Pair 3's banks stand 18 nm above the core's north edge, where
   ``place_macro`` puts their pins on the top's M4 tracks; the floorplan
   check allows one M4 track pitch (48 nm) there.
 * The latency, scan shift, four-state and SLVT checks pass on the routed
-  netlists of W1's bank and W3's top.
+  netlists of W4.
 
 * Area left unused by the floorplan: the foot band beside the spine has
   held no cells since run P5, where the front end and the merge unit

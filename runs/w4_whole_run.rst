@@ -269,6 +269,52 @@ them that a swap could slow, and the ECO adds no cells on the routed top.
 Netlist and floorplan checks
 ----------------------------
 
-``verify-routed`` and ``check-floorplan-routed`` of part F started at 05:20
-and were still running when this record was first written; their figures
-follow here once they end.
+``verify-routed`` in part F, 05:20 to 05:46, on sign-off's netlists and
+SPEF of both levels:
+
+- Latency: 10 cycles in every bank, 24 same-cycle pairs. Four-state: pass.
+  Scan shift: the bank's 15 chains (longest 304 flops) and the top's 158
+  (longest 307) shift. SLVT share: 0.0% (4 SLVT cells, the ECO's clock
+  buffer swaps). All PASS.
+- Flat timing, worst of the eight contexts and the top (ps), **PASS**:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, check, corner
+       - W4: all, top, each bank
+       - W3: all
+     * - func, setup, SS
+       - +18.0, +24.1, +18.0
+       - +13.3
+     * - func, hold, FF
+       - +1.3, +1.3, +5.9
+       - +4.6
+     * - shift, setup, SS
+       - +146.1, +146.1, +369.4
+       - +145.2
+     * - shift, hold, FF
+       - +1.3, +1.3, +5.9
+       - -0.02
+
+  The shift hold miss of W2 and W3 at ``u_ring_reset_sync.capture_reg/SE``
+  is gone: ``top_hold_targets`` (commit ``2ddfc1a``) times ``scan_en`` on
+  ``ring_clk`` in the top's hold repair. The ``flat_timing`` row is taken out
+  of ``signoff/pending``.
+- Port budgets: every hold figure meets its budget in both modes and all
+  eight contexts (W3: 13 hold figures on ``rsp_*`` and ``req_free``, -4.5 to
+  -31.3 ps); the least hold margin is +14.3 ps (``req_*`` into bank 2, in both
+  modes). One setup figure misses: functional-mode ``scan_out[14]`` of bank 0,
+  the ring chain's output on ``ring_clk``, 478.9 ps against the 470 ps budget
+  (-8.9 ps) at SS, where the scan ports carry no data; its cause is not yet
+  traced. FAIL (``port_budgets``); written to ``doc/budget_figures.rst`` by
+  ``make budget-table BUDGET_RUN=W4``.
+
+``check-floorplan-routed``, 05:46 to 05:47: the bank's placement passes its
+20 items (bucket channel 20.000 um) and the top's its 19 (pair 3 18 nm above
+the core's top, within one M4 track pitch). The routed bank's utilization,
+54.5% against 55.0% to 57.0%, fails as in W1 to W3 (``bank_utilization``).
+
+``make signoff`` therefore ended ``2 passed, 2 failed`` (67 min 37 s for part
+F): both sign-off runs pass, and ``verify-routed`` and
+``check-floorplan-routed`` fail on the two listed misses.

@@ -21,9 +21,8 @@ build kept between them. It began at commit `a3da160`; the top's marker
 repair and ECO were mended on the way (`b90fc4b`, `2c1ecfe`, `d12155f`,
 `93dd74e`), and at `93dd74e` every stage of both levels is up to date by the
 content of its inputs. Both sign-off runs ran there. Every figure below
-comes from W4 unless its row names another run. W4's netlist checks
-(`verify-routed`) and floorplan check were still running when these figures
-were written; the rows that rest on them give W3's figures, marked W3.
+comes from W4 unless its row names another run. `make signoff` ended with both sign-off runs passing and two listed misses
+in the netlist and floorplan checks (below).
 
 - **The bank is signed off**: `SIGNOFF PASS dde_bank`, 28 checks, lock
   compared, `--record`. Its placement, clock tree, routed and final
@@ -49,14 +48,14 @@ were written; the rows that rest on them give W3's figures, marked W3.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 941 ps, slack >= 0 | bank **+9.9 ps**, top **+24.9 ps** at sign-off | W4 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | bank **+5.9 ps**, top **+1.3 ps** at sign-off (both modes) | W4 |
-| Flat timing across both levels, eight contexts | slack >= 0, both modes | functional setup +13.3 ps and hold +4.6 ps, shift hold **-0.02 ps** (`flat_timing`) | W3; W4 running |
+| Flat timing across both levels, eight contexts | slack >= 0, both modes | pass: functional setup +18.0 ps and hold +1.3 ps, shift setup +146.1 ps and hold +1.3 ps (W3: shift hold -0.02 ps) | W4 |
 | Sustained rate | 16 bytes per cycle | 16.0 (`bench_bytes_per_cycle`) | W4 sign-off, workload run |
-| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on the routed netlists | W3; W4 running |
+| Anchor-to-result latency, no conflicts | at most 11, equal for every bank, in netlist simulation | 10 cycles for every bank on the routed netlists | W4 |
 | Utilization of a partition | 56%, routed bank within 55.0% to 57.0% | **54.5%** in the routed bank, a miss (`bank_utilization`) | W4 (`6_final.rpt`) |
 | Outline | about 1.5:1, at most 136,321 um2 (top) and 10,574 um2 (bank) | 301.43 x 452.25 um (1.50), 136,320 um2; bank 10,573 um2 (`goals` pass at both) | W4 |
-| Bank bucket channel | 20 um | 20.000 um | floorplan check, W3; W4 running |
-| Scan | at most 350 flops a chain, chains per partition | 158 top chains (at most 307 flops) and 15 bank chains (at most 304); shift simulated through every chain of the routed netlists | W3; W4 running |
-| SLVT share | at most 35% of cells | 0.0% | W3; W4 running |
+| Bank bucket channel | 20 um | 20.000 um | floorplan check, W4 |
+| Scan | at most 350 flops a chain, chains per partition | 158 top chains (at most 307 flops) and 15 bank chains (at most 304); shift simulated through every chain of the routed netlists | W4 |
+| SLVT share | at most 35% of cells | 0.0% (4 cells) | W4 |
 | Routing layers | bank M6, top M7, M8 and M9 power | bank M2 to M6, top M2 to M7, 0 router markers at both after repair; sign-off's routing, DRC and LVS checks pass at both | W4 |
 | Static IR drop | 1% bank, 2% top | bank 0.47% VDD, 0.45% VSS; top 1.17% VDD, 1.34% VSS (T7: 1.70 and 1.99%) | W4 |
 | Power | | bank 23.6 mW; top 201.8 mW with its eight banks; both an *estimate*, since the SRAMs have a typical view only | W4 |
@@ -64,7 +63,7 @@ were written; the rows that rest on them give W3's figures, marked W3.
 | Cells | about 186,000 (21,000 a bank, 18,000 top) | 21,208 a routed bank; 66,527 at the routed top; 236,191 in all | W4 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 86.7%, 100%; bank 100%, 95% with the bank testbench | W4 sign-off |
 | Coverage | 90% of lines and branches | top 99.8%, 99.4%; bank 100%, 99.5% | W4 sign-off |
-| Port budgets in the placed contexts | the budgets of the port budget document | every setup figure met; **13 hold figures miss** on `rsp_*` and `req_free` out of the banks, -4.5 to -31.3 ps (`port_budgets`, `doc/budget_figures.rst`) | W3; W4 running |
+| Port budgets in the placed contexts | the budgets of the port budget document | every hold figure met, at least +14.3 ps (W3: 13 misses); **one setup figure misses**: functional-mode `scan_out[14]` of bank 0, 478.9 ps against 470 (`port_budgets`, `doc/budget_figures.rst`) | W4 |
 
 What is closed: the specification and interface, the reference model, two
 protocol models, the full RTL, the self-checking testbenches of the top and
@@ -73,12 +72,16 @@ levels on the freeze outline from RTL to GDS in one whole run from an empty
 build, each signed off with `--record` (W4). The bank also passes `signoff
 run --release` (29 checks, a rehearsal at `a3da160` on W4's databases). The
 top's setup margin, +24.9 ps, is above the +5.3 ps of run W2, and its IR
-drop is 1.34% against 2% (T7: 1.99%).
+drop is 1.34% against 2% (T7: 1.99%). Flat timing now passes in both modes
+in all eight contexts, and every port hold budget is met, since the top's
+hold repair counts the bank outputs and `scan_en` as the checks do
+(`top_hold_targets`, commit `2ddfc1a`).
 
 What is open, each in `signoff/pending` where it is a miss:
 
-- `flat_timing` and `port_budgets`: W3's misses stand until W4's netlist
-  checks, the first on a top built with `top_hold_targets`, are recorded.
+- `port_budgets`: one functional-mode setup figure, bank 0's `scan_out[14]`
+  on `ring_clk`, 8.9 ps over its 470 ps budget (W4); its cause is not yet
+  traced.
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
