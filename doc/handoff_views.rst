@@ -80,24 +80,24 @@ clock at the port with a delay of 0, once with the SDC and once with its derates
 and uncertainties removed (nominal). The ``scan_en`` port is sampled in shift
 mode only, since ``func`` holds it by case analysis.
 
-The top of run W2 with the bank views of run W1 gave these differences, flat
-less model, over 23 input and 16 output figures in each column (run T7 with
-R8's views in brackets):
+The top of run W4 with its bank views gave these differences, flat less
+model, over 23 input and 16 output figures in each column (run W2 with W1's
+views in brackets):
 
-=========================  ======================================  ====================================
-Arc                        With the SDC (ps)                       Nominal (ps)
-=========================  ======================================  ====================================
-Input setup, SS            -4,740.1 to +254.3 (+58.6 to +355.5)     -4,806.1 to 0.0 (0.0 to +255.2)
-Input hold, FF             -34.4 to +36.3 (-51.2 to +36.1)          -74.5 to 0.0 (-104.8 to 0.0)
-Clock-to-output, SS        +22.3 to +58.8 (+28.1 to +54.3)          -4.4 to +3.5 (-7.0 to +4.7)
-Clock-to-output, FF        -159.7 to -37.9 (-90.1 to -33.4)         -136.1 to -15.1 (-66.1 to -16.8)
-=========================  ======================================  ====================================
+=========================  ==========================================  ======================================
+Arc                        With the SDC (ps)                           Nominal (ps)
+=========================  ==========================================  ======================================
+Input setup, SS            -4,737.9 to +258.3 (-4,740.1 to +254.3)     -4,801.9 to 0.0 (-4,806.1 to 0.0)
+Input hold, FF             -34.4 to +37.8 (-34.4 to +36.3)             -73.8 to 0.0 (-74.5 to 0.0)
+Clock-to-output, SS        +16.6 to +59.4 (+22.3 to +58.8)             -8.0 to +3.7 (-4.4 to +3.5)
+Clock-to-output, FF        -159.0 to -37.4 (-159.7 to -37.9)           -135.6 to -15.2 (-136.1 to -15.1)
+=========================  ==========================================  ======================================
 
 Where the first registers are the top's own, the input constraints agree in
 nominal to 0.1 ps, and the clock-to-output at SS of the top's own last
-registers agrees to 4.4 ps. The figures with the SDC differ from these by the
+registers agrees to 8.0 ps (W2: 4.4 ps). The figures with the SDC differ from these by the
 derates and the uncertainty. The extremes at the inputs are the scan inputs
-that pass into a bank. The model's setup check at ``scan_in[157]``, the ring
+that pass into a bank. In run W2, the model's setup check at ``scan_in[157]``, the ring
 chain of bank 7, is 4,843.9 ps in ``func`` against 103.8 ps flat: the bank's
 view raises the setup check of its ring chain's scan input to the shift
 budget in both modes (*Port budgets of the bank partition*), and the top's
@@ -111,6 +111,11 @@ into a bank with the netlists.
 
 Run times
 ~~~~~~~~~
+
+On the build of the whole run W4, with four threads, ``make handoff`` took
+5 min 14 s: 12 s for the top's copies and GDS check, 17 s for its abstract,
+152 s for its three timing models and 127 s for the check against flat
+timing. Its flat timing summary has 0 of 36 figures negative.
 
 On the build of run W2, with four threads, ``make handoff`` took 5 min 14 s:
 13 s for the top's copies and GDS check, 17 s for its abstract, 154 s for

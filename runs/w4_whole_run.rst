@@ -318,3 +318,26 @@ the core's top, within one M4 track pitch). The routed bank's utilization,
 ``make signoff`` therefore ended ``2 passed, 2 failed`` (67 min 37 s for part
 F): both sign-off runs pass, and ``verify-routed`` and
 ``check-floorplan-routed`` fail on the two listed misses.
+
+Hand-off views
+--------------
+
+``make HANDOFF_THREADS=4 handoff`` on this build, after part F (5 min
+14 s), wrote the views of both levels under ``build/handoff/``. The top's
+Liberty models against flat timing are in *Hand-off views*, section Check
+against flat timing. The flat timing summary that it writes
+(``flat_timing.txt``), top rows:
+
+.. code-block:: text
+
+   context  mode  corner check  worst ps  endpoint
+   top      func  slow   setup     24.05  dix_data[43]
+   top      func  fast   hold       1.30  u_front.u_rabin.term_1[343]_reg/D
+   top      shift slow   setup    146.09  u_top_ring_node.read_held[26]_reg/D
+   top      shift fast   hold       1.30  u_front.u_rabin.term_1[343]_reg/D
+   u_bank0  func  slow   setup     18.03  u_bank0/compare_hit_offset[7]_reg/D
+   u_bank0  func  fast   hold       5.89  u_bank0/result_entry[120]_reg/D
+
+   0 of 36 figures negative
+
+The eight banks read within 0.05 ps of bank 0.
