@@ -8,7 +8,7 @@ solves the outline from each netlist: at RTL freeze the top die is
 301.428 x 452.250 um and a bank 111.888 x 94.500 um (*Celesta-DDE engine
 specification*, section RTL freeze). The protocols behind the ports are given in *Interface of
 the Celesta-DDE engine*. Both levels pass the ``signoff`` command in the whole
-run W4; the project's flat timing across both levels passes, and one port
+run W4, with ``--release`` too, and release 1.0 is W4's databases; the project's flat timing across both levels passes, and one port
 budget figure misses (below). Slack, power, IR drop and clock insertion
 are recorded in *Runs*.
 

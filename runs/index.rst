@@ -395,6 +395,17 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.8%
      - 66,527
      - ``w4_whole_run.rst``
+   * - Release 1.0
+     - both
+     - ``--release`` on W4's databases: PASS at both levels (30 and 29 checks)
+     - +24.9, +9.9
+     - 0
+     - +1.3, +5.9
+     - 0
+     - 0
+     - 19.8%, 54.5%
+     - 66,527, 21,208
+     - ``w4_whole_run.rst``, section Release 1.0
    * - C1
      - both
      - CI steps

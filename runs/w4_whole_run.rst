@@ -341,3 +341,28 @@ against flat timing. The flat timing summary that it writes
    0 of 36 figures negative
 
 The eight banks read within 0.05 ps of bank 0.
+
+Release 1.0
+-----------
+
+``signoff run --release`` on W4's databases, in the same clone at commit
+``ec7bf28`` (the first commit of W4's records; the commits after it change
+only documents, records and a project row of ``signoff/pending``, which
+sign-off does not judge), each with its own ``--out``, from 05:21:
+
+- ``signoff run signoff/dde_top.toml --release -j 11``: 36 min 49 s,
+  ``SIGNOFF PASS dde_top: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults``. Mutants 86.7% (26 of 30) and 100% (20 of 20); the
+  ``record`` check found the figures equal to ``runs/signoff.csv``.
+- ``signoff run signoff/dde_bank.toml --release -j 3``: 19 min 18 s,
+  ``SIGNOFF PASS dde_bank: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``. Mutants 96.7% (29 of 30, the top-level bench
+  alone, since a release counts no extra bench) and 95% (19 of 20).
+
+A rehearsal of the bank's ``--release`` at ``a3da160`` on one core, beside
+the detailed route, also passed (29 checks, 52 min 44 s).
+
+Release 1.0 is these databases: the bank and the top of W4 with their
+sign-off runs, views and hand-off folder. Two project items stay open and
+are not signed off: the port budget figure of bank 0's ``scan_out[14]``
+(``port_budgets``) and the routed bank's utilization (``bank_utilization``).

@@ -14,8 +14,9 @@ placed eight times, mirrored across a central spine, with 32 SRAMs in all.
 
 ## Status
 
-**Both levels are signed off in one whole run from an empty build, W4;
-release 1.0 is not yet made.** Run W4 (`runs/w4_whole_run.rst`) is `make
+**Release 1.0: both levels are signed off in one whole run from an empty
+build, W4, and pass `signoff run --release`. Two project items are open and
+not signed off: one port budget figure and the routed bank's utilization.** Run W4 (`runs/w4_whole_run.rst`) is `make
 signoff` in a clean clone with an empty `build/`, in two sessions with the
 build kept between them. It began at commit `a3da160`; the top's marker
 repair and ECO were mended on the way (`b90fc4b`, `2c1ecfe`, `d12155f`,
@@ -69,8 +70,8 @@ What is closed: the specification and interface, the reference model, two
 protocol models, the full RTL, the self-checking testbenches of the top and
 the bank, constraints for both modes at both levels, synthesis, and both
 levels on the freeze outline from RTL to GDS in one whole run from an empty
-build, each signed off with `--record` (W4). The bank also passes `signoff
-run --release` (29 checks, a rehearsal at `a3da160` on W4's databases). The
+build, each signed off with `--record` and with `--release` (W4), and the
+hand-off views built from W4's databases. The
 top's setup margin, +24.9 ps, is above the +5.3 ps of run W2, and its IR
 drop is 1.34% against 2% (T7: 1.99%). Flat timing now passes in both modes
 in all eight contexts, and every port hold budget is met, since the top's
@@ -85,8 +86,26 @@ What is open, each in `signoff/pending` where it is a miss:
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
-- Release 1.0: `--release` on the top, the hand-off views from W4's
-  databases, and the release section.
+
+## Release 1.0
+
+Release 1.0 is the bank and the top of run W4 (`runs/w4_whole_run.rst`,
+section Release 1.0), built by `make signoff` from an empty build; its
+stages are up to date at commit `93dd74e`, and the commits after it change
+only documents, records and the project rows of `signoff/pending`.
+
+- `signoff run --release` at commit `ec7bf28` on W4's databases: `SIGNOFF
+  PASS dde_top` (30 checks, 36 min 49 s) and `SIGNOFF PASS dde_bank` (29
+  checks, 19 min 18 s).
+- `make handoff` on W4's build writes the views of both levels under
+  `build/handoff/` (*Hand-off views*; *Integration of the Celesta-DDE
+  engine*).
+- Closed: both levels signed off, flat timing in both modes in all eight
+  contexts, every port hold budget.
+- Open, not signed off: `port_budgets` (bank 0's `scan_out[14]` in
+  functional mode, 8.9 ps over its 470 ps budget) and `bank_utilization`
+  (54.5% against 55.0% to 57.0%), both in `signoff/pending`; and the top's
+  hold margin of +1.3 ps.
 
 ## Layout
 
