@@ -126,7 +126,7 @@ Findings on the plan
    * - R13
      - Moderate
      - Data with a 16-byte period sends every anchor to one bucket, and
-       stalling ingress on credits cuts the rate to 3.2 bytes a cycle.
+       stalling ingress on credits cuts the rate to about 2.3 bytes a cycle.
      - A candidate whose bank has no credit is dropped and counted.
      - ``periodic`` (drop count)
    * - R14

@@ -333,13 +333,16 @@ Power grid
    * - Layer
      - Shape
      - Purpose
-   * - M1, M2, M5, M6
+   * - M1, M2, M5
      - As in the bank
+     - The top's own cells
+   * - M6
+     - As in the bank, at 10.8 um pitch
      - The top's own cells
    * - M7
      - 0.544 um straps, VSS and VDD 0.256 um apart, over the whole die, at the
-       pitch that puts a pair astride each bank's centre line (10.242 um on the
-       freeze outline; 10.8 um up to run T5)
+       pitch that puts a pair astride each bank's centre line (10.41 um on the
+       freeze outline)
      - Land on the banks' M6 supply pins
    * - M8
      - 1.6 um straps, VSS and VDD 2.4 um apart, 5.4 um pitch at the offset

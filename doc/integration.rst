@@ -89,7 +89,8 @@ Scan chains           ``scan_in[157:0]``             ``scan_out[157:0]``       N
 
 The DRAM-index partner resets with ``rst_n``, returns its initial credits only
 after it has seen ``dix_ready`` fall and rise again, and never holds more than
-255 credits outstanding.
+255 credits outstanding. Its round trip from ``dix_ready`` to ``dix_credit``
+is bounded in *Interface of the Celesta-DDE engine*, section DRAM-index link.
 
 Clocks and constraints
 ----------------------
@@ -154,15 +155,15 @@ the foot on ``clk`` and ``u_ring_reset_sync`` at the south-west corner on
 ``ring_clk``. The SDC gives each port an input delay of 0, a bound of 941 ps to
 its synchronizer and no hold check. Past the synchronizer the reset is
 synchronous, because ASAP7 scan flops have no asynchronous reset, and each
-clock must run while its reset is low. The core reset reaches the banks and the
-north edge through one register per pair, the foot holds it for at least four
-cycles after a shorter pulse, and the DRAM-index link synchronizes ``rst_n``
-separately. Every ring node synchronizes the core reset into the ring
-domain and refuses accesses while the core is in reset. Either reset can be
-asserted alone, and the cycles at which the ports settle and accept traffic
-again are given in *Interface of the Celesta-DDE engine*, section Resets. In
-short, counting edges of the port's own clock from the first one that samples
-the reset low or high:
+clock must run while its reset is low. The core reset reaches the banks through
+one register per pair, and the DRAM-index link at the north edge takes it from
+the register of pair 3, like the banks of that pair. The foot holds it for at
+least four cycles after a shorter pulse. Every ring node synchronizes the core
+reset into the ring domain and refuses accesses while the core is in reset.
+Either reset can be asserted alone, and the cycles at which the ports settle
+and accept traffic again are given in *Interface of the Celesta-DDE engine*,
+section Resets. In short, counting edges of the port's own clock from the first
+one that samples the reset low or high:
 
 =====================================  ===========================================  =====================================
 Port                                   ``rst_n`` low alone                          ``ring_rst_n`` low alone
@@ -192,18 +193,20 @@ Layer  Direction   Width, VDD to VSS, pitch (um)        Role
 =====  ==========  ===================================  ======================================
 M1-M2  horizontal  0.018 on every row                   Standard cells, both levels
 M5     vertical    0.12, 0.072, 5.4                     Rails and the SRAMs' M4 supply bars
-M6     horizontal  0.288, 0.096, 10.8                   Supply pins of ``dde_bank``
-M7     vertical    0.544, 0.256, 10.8                   Top only, lands on the banks' M6 pins
-M8     horizontal  1.6, 0.8, 21.6                       Top mesh
-M9     vertical    1.6, 0.8, 21.6                       Supply pins of ``dde_top``
+M6     horizontal  0.288, 0.096, 5.4 (10.8 at the top)  Supply pins of ``dde_bank``
+M7     vertical    0.544, 0.256, 10.41                  Top only, lands on the banks' M6 pins
+M8     horizontal  1.6, 0.8, 5.4                        Top mesh
+M9     vertical    1.6, 0.8, 10.8                       Supply pins of ``dde_top``
 =====  ==========  ===================================  ======================================
 
 Signals route on M2 to M6 in a bank and M2 to M7 at the top. M8 and M9 carry
-power only, across the whole die. The chip's grid must connect to the top's M9
-straps, which are its only supply pins, either from above through V9 or by
-continuing them at the same places and pitch. The banks are fed only from the
-top's M7 through V6 arrays of 0.34 x 0.08 um cut pitch, and the V8 arrays use
-0.114 um, because the default arrays break the deck's cut spacing.
+power only, across the whole die. The chip's grid must connect to every one of
+the top's M9 straps, which are its only supply pins and stand 10.8 um apart for
+each net, either from above through V9 or by continuing them at the same places
+and pitch. A grid at twice that pitch would feed only half of the straps that
+sign-off's drop figure assumes. The banks are fed only from the top's M7
+through V6 arrays of 0.34 x 0.08 um cut pitch, and the V8 arrays use 0.114 um,
+because the default arrays break the deck's cut spacing.
 
 The platform gives M8 and M9 no resistance. The flow sets them to the
 extraction rules' 8.4e-3 and 8.9e-3, and a chip-level analysis of the grid or

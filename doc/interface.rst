@@ -9,8 +9,10 @@ gives what is seen at the ports of ``dde_top`` and of the partition
 ``dde_bank``, fully enough to verify the engine from them.
 
 All core ports are synchronous to the rising edge of ``clk``. The ring ports are
-synchronous to ``ring_clk``, which is asynchronous to ``clk``. Both resets are
-active low and are sampled by synchronizers inside the engine.
+synchronous to ``ring_clk``, which is asynchronous to ``clk``. ``ring_clk`` may
+run at any period of 10 ns or longer and ``clk`` at 941 ps or longer, at any
+ratio and phase. ``ring_clk`` may stop while no frame is on the ring. Both
+resets are active low and are sampled by synchronizers inside the engine.
 
 Top-level ports
 ---------------
@@ -264,9 +266,10 @@ of slot ``c[8:0]`` plus the entry's offset. The hit way gets rank 0.
 A valid entry has expired when ``(n - c) mod 2^19`` lies between 512 and
 ``2^19 - 2``, and no entry has expired before the first descriptor is written.
 On a miss the request replaces, in this order of preference, the lowest valid
-unexpired way with its own tag, else the lowest way that is invalid, uncorrectable or
-expired, else the way with the highest rank (the lowest way on a tie). The new entry is valid,
-has rank 0, and holds the request's tag, chunk number and offset.
+way with its own tag that is neither uncorrectable nor expired, else the lowest
+way that is invalid, uncorrectable or expired, else the way with the highest
+rank (the lowest way on a tie). The new entry is valid, has rank 0, and holds
+the request's tag, chunk number and offset.
 
 After either, every other way whose rank was below the old rank of the chosen
 way moves one rank up. The rank of an uncorrectable way is taken as read, so
@@ -354,13 +357,16 @@ DIX_DROP, so the link never stalls the engine.
 
 The engine holds one credit for each free flit buffer of the partner. It starts
 with none after a core reset, and adds one for every cycle in which
-``dix_credit`` is high while ``dix_ready`` is high. It sends a flit (``dix_valid``
-high for one cycle) only with a credit, and spends it. The partner resets its
-end of the link with ``rst_n``. It returns its initial credits only after it
-has seen ``dix_ready`` low and then high again, because after a short core
-reset ``dix_ready`` can still be high for a few cycles. Credits that the
-partner has returned are void once ``dix_ready`` falls. It must never hold more
-than 255 credits outstanding.
+``dix_credit`` is high while ``dix_ready`` is high. It sends a flit
+(``dix_valid`` high for one cycle) only with a credit, and spends it. The
+partner resets its end of the link with ``rst_n``. It returns its initial
+credits only after it has seen ``dix_ready`` low and then high again, because
+after a short core reset ``dix_ready`` can still be high for a few cycles.
+Credits that the partner has returned are void once ``dix_ready`` falls.
+``dix_ready`` is low for at least four cycles after every core reset. The
+partner's round trip from ``dix_ready`` to ``dix_credit`` must not exceed four
+cycles, or ``rst_n`` must be held low for longer than that round trip. The
+partner must never hold more than 255 credits outstanding.
 
 Register ring
 -------------
@@ -385,14 +391,15 @@ to ``ring_out``. A node's position is its place in that order, 0 for the top and
      - Data, byte 3 holding bits [7:0]
 
 The master sends a frame with status pending and the hop count set to the
-target's position, and sends no other frame until it has come back. A node
-that sees a pending frame with a non-zero hop count passes it on with the count
-one lower. The node that sees a pending frame with hop count zero takes the
-frame in, performs the access in the core domain, and sends the frame on with
-status done (with the read data, for a read). It refuses the access, and sends
-the frame on with status refused and the data unchanged, while the core is in
-reset or its crossing from an earlier access has not finished. The master
-retries a refused frame. A frame that comes back pending named no node.
+target's position, and sends no other frame until it has come back. A node that
+sees a pending frame with a non-zero hop count passes it on with the count one
+lower. The node that sees a pending frame with hop count zero takes the frame
+in, performs the access in the core domain, and sends the frame on with status
+done (with the read data, for a read). It refuses the access, and sends the
+frame on with status refused and the data unchanged, while the core is in reset
+or its crossing from an earlier access has not finished. The master retries a
+refused frame. A done or refused frame returns with hop count 0, and a frame
+that comes back pending named no node.
 
 A write is performed exactly once when its frame comes back done, and never
 when it comes back refused. A read returns the register's value at one core
@@ -510,25 +517,29 @@ beat first sees a change made in traffic is free.
 Resets
 ------
 
-A core reset alone (``rst_n`` low for one cycle or more) clears the core logic: the front end, the
+A core reset alone (``rst_n`` low) clears the core logic: the front end, the
 credits, the reorder buffer, the link and its credits, the configuration
 registers and counters, and every bank's contents by a clear sweep. Take edge 0
-as the first rising edge of ``clk`` at which ``rst_n`` is low. No beat is
-accepted at edge 2 or later, and ``match_valid``, ``dix_valid`` and
-``dix_ready`` are low from edge 8 at the latest, until the reset ends. Take edge
-0 as the first rising edge at which ``rst_n`` is high again. ``dix_ready`` rises
-within 8 cycles. ``s_axis_tready`` rises within 320 cycles, once every bank has
-swept its 256 buckets and returned all its credits. During a
-core reset the ring still passes frames, and refuses accesses to every node.
+as the first rising edge of ``clk`` at which ``rst_n`` is low. A beat accepted
+at edge 0 or 1 is discarded by the reset, also when ``rst_n`` is high again at
+edge 1. No beat is accepted at edge 2 or later, and ``match_valid``,
+``dix_valid`` and ``dix_ready`` are low from edge 8 at the latest, until the
+reset ends. Take edge 0 as the first rising edge at which ``rst_n`` is high
+again. ``dix_ready`` rises within 8 cycles. ``s_axis_tready`` rises within 320
+cycles, once every bank has swept its 256 buckets and returned all its credits.
+During a core reset the ring still passes frames, and refuses accesses to every
+node.
 
 A ring reset alone (``ring_rst_n`` low) clears the ring nodes and their side of
 each crossing. Take edge 0 as the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is low. From edge 4 on ``ring_out_frame`` is low until the reset
-ends, and the frame that was on the ring is lost. Take edge 0 as the first
-rising edge at which ``ring_rst_n`` is high again. A frame whose first byte is
-sampled at edge 2 or later is taken, and one that starts earlier is lost. The configuration, the counters and all core
-traffic are unaffected. An access whose frame was lost may or may not have
-been performed.
+ends, and the frame that was on the ring is lost. Bytes of the lost frame can
+still leave ``ring_out`` up to edge 3, also after a shorter reset, and the
+master discards them. Take edge 0 as the first rising edge at which
+``ring_rst_n`` is high again. A frame whose first byte is sampled at edge 2 or
+later is taken, and one that starts earlier is lost. The configuration, the
+counters and all core traffic are unaffected. An access whose frame was lost
+may or may not have been performed.
 
 No port accepts a transfer while the logic behind it is in reset: no beat is
 accepted, no ``dix_credit`` is counted while ``dix_ready`` is low, and no ring

@@ -181,8 +181,8 @@ are kept, so the candidate queue is written by at most four lanes and one
 descriptor a cycle. The queue holds 16 candidates and the descriptor FIFO 16
 descriptors. A candidate whose bank has no credit is dropped and counted
 rather than stalling ingress, because data with a 16-byte period sends every
-anchor to one bucket, served once every five cycles, and stalling would cut
-the rate to about 3.2 bytes a cycle. A descriptor cannot be dropped, so it
+anchor to one bucket, served once every seven cycles, and stalling would cut
+the rate to about 2.3 bytes a cycle. A descriptor cannot be dropped, so it
 waits for a credit in every bank, and ingress stops before the descriptor FIFO
 can overflow.
 
@@ -217,14 +217,17 @@ the XOR of all 64 stored bits zero. A read with an odd parity has one wrong
 bit, at the position that the syndrome gives, and corrects it. A read with an
 even parity and a non-zero syndrome is uncorrectable.
 
-Every request reads its bucket at edge 3 and writes it back from edge 7 on.
-Reads take the SRAM port first, and a two-entry write-back buffer drains in
-cycles without a read. A younger request to the same bucket waits until the
-older write-back has reached the SRAM, so no stale bucket is ever compared. A
-head that waits on its own bucket leaves the port idle, so the buffer always
-drains. Without this wait two anchors to one bucket a cycle apart would both
-miss on the old bucket, pick the same victim, and the second write-back would
-erase the first insertion.
+Every request reads its bucket at edge 3. Its update is registered at edge 7
+and enters the write-back buffer at edge 8, and it reaches the SRAM at edge 9
+at the earliest, because the write data and address come from registers only.
+Reads take the SRAM port first, and the two-entry write-back buffer drains in
+cycles without a read. A younger request to the same bucket reads only after
+the older write-back has reached the SRAM, so no stale bucket is ever compared
+and a hot bucket is served once every seven cycles. A head that waits on its
+own bucket leaves the port idle, so the buffer always drains. Without this
+wait two anchors to one bucket a cycle apart would both miss on the old
+bucket, pick the same victim, and the second write-back would erase the first
+insertion.
 
 Descriptor writes travel the queue and the pipeline in order with the
 requests and write their slot at the descriptor stage, so every request reads
@@ -256,8 +259,15 @@ The merge unit holds a 32-entry reorder buffer indexed by issue order. The
 anchor's address and fingerprint are written at issue and the result at edge
 9, straight from the spine return registers, up to eight in one cycle. Up to
 two complete results retire in a cycle into one match beat, so the match
-stream has twice the average load in capacity. Ingress stalls only when
-``match_ready`` is held low long enough to fill the reorder buffer.
+stream has twice the average load in capacity.
+
+Ingress stops when ``match_ready`` is held low long enough to fill the reorder
+buffer. It also stops, with ``match_ready`` high, while the reorder buffer
+fills behind an anchor that waits in its bank. After data with a 16-byte
+period a bank can hold ``QUEUE_DEPTH`` requests to one bucket, served seven
+cycles apart, so such a stop lasts up to about 7 x ``QUEUE_DEPTH`` cycles
+(168). The rate of 16 bytes a cycle is for anchors spread evenly over the
+banks.
 
 Each miss becomes one flit for the DRAM-resident index. Flits climb the spine
 to a 16-entry FIFO and the credit counter at the north edge. A miss that finds
@@ -285,15 +295,16 @@ Resets
 
 Each reset passes a two-flop synchronizer at the foot and is distributed as a
 synchronous reset, because ASAP7 scan flops have no asynchronous reset. The
-core reset reaches the banks and the north edge through one register per
-pair. Its effects, and those of a ring reset alone, are given in *Interface of
-the Celesta-DDE engine*, section Resets.
+core reset reaches the banks through one register per pair, and the
+DRAM-index link at the north edge takes it from the register of pair 3, like
+the banks of that pair. The effects of a core reset, and those of a ring reset
+alone, are given in *Interface of the Celesta-DDE engine*, section Resets.
 
-The DRAM-index link is in the core reset domain. Its credit counter drives
-``dix_ready`` from its own reset domain, and the partner returns its initial
-credits only after it sees ``dix_ready`` high, because a credit pulse that
-arrives while the counter is still in reset would be lost for good. The two
-ends resynchronize ``rst_n`` separately and can leave reset a cycle apart.
+The link's credit counter drives ``dix_ready`` from that reset, and the
+partner returns its initial credits only after it sees ``dix_ready`` high,
+because a credit pulse that arrives while the counter is still in reset would
+be lost for good. The partner synchronizes ``rst_n`` on its own, so the two
+ends need not leave reset in the same cycle.
 
 A ring node refuses an access while the core is in reset or its crossing is
 busy, and the frame's status says so. Without the status a write made while
