@@ -15,11 +15,11 @@ Running
 
 ``run.sh`` needs ``rumur`` (Debian package ``rumur``) and a C compiler. It
 generates each verifier with four threads and stuck-state detection, compiles
-it with ``cc -O2 -mcx16 -pthread`` and runs it for at most 300 s. It prints
-``PASS`` or ``FAIL`` with the state count for each model and exits non-zero on
-a property failure, a deadlock, a liveness failure, a crash, a timeout or a
-missing tool. On a failure it prints the failed check and the rules of the
-counterexample, and the full trace stays in the log under ``build/model``.
+it with ``cc -O3 -mcx16 -pthread`` and runs it for at most 300 s. It prints ``PASS`` or ``FAIL`` with the state count for each model and
+exits non-zero on a property failure, a deadlock, a liveness failure, a crash,
+a timeout or a missing tool. On a failure it prints the failed check and the
+rules of the counterexample, and the full trace stays in the log under
+``build/model``.
 
 A model name and constant settings select one run, for example::
 
@@ -69,7 +69,7 @@ engine register and leaves the partner and both wires as they are.
      - 8
    * - Bank queue (``QUEUE_DEPTH``)
      - 2
-     - 16
+     - 24
    * - Reorder buffer
      - 3 slots
      - 32 slots
@@ -133,21 +133,30 @@ The bank is modelled at the edges of the anchor pipeline:
        writes its slot and the newest chunk number
    * - 7
      - Result register
-     - The write-back is formed and written at this edge if the port is free
-       and the buffer empty, otherwise it joins the two-entry buffer
+     - The updated bucket is registered
+   * - 8
+     - Write-back buffer
+     - The write-back joins the two-entry buffer
+   * - 9
+     - Bucket SRAM write
+     - The oldest write-back is written in a cycle without a bucket read, at
+       this edge at the earliest
 
 The head of the queue stage reads when the write-back buffer is not full and
 no older request to its bucket lies between its read and the end of its
-write-back. Writes drain oldest first in cycles without a request read. The
-scrubber is an item of its own. It reads the next bucket when the port is idle
-and the buffer empty, never while a request to that bucket is in flight, and
-a request that reads the bucket cancels the scrub's write-back, after which the
-same bucket is scrubbed again. The timer that forces a scrub ahead of the queue
-is left free, so a forced scrub may take any cycle in which it changes what
-happens. A forced scrub is not cancelled, and a request to its bucket waits for
-it. The RTL holds every request of the bank, not only those to the scrubbed
-bucket, for the 7 to 13 cycles of a forced scrub. The model does not hold the
-other requests, and this difference has not been modelled. The reset sweep writes each bucket once and then returns the credits one a
+write-back. Writes drain oldest first in cycles without a bucket read. A
+request's write-back reaches the SRAM at edge 9 at the earliest, so a younger
+request to the same bucket reads at least seven cycles after the older one.
+The scrubber is an item of its own. It reads the next bucket when the port is
+idle and the buffer empty, never while a request to that bucket is in flight,
+and a request that reads the bucket cancels the scrub's write-back, after
+which the same bucket is scrubbed again. The timer that forces a scrub ahead
+of the queue is left free, so a forced scrub may take any cycle in which it
+changes what happens. A forced scrub is not cancelled, and a request to its
+bucket waits for it. The RTL holds every request of the bank, not only those
+to the scrubbed bucket, for the 7 to 13 cycles of a forced scrub. The model
+does not hold the other requests, and this difference has not been modelled.
+The reset sweep writes each bucket once and then returns the credits one a
 cycle.
 
 A request's lookup, victim choice, rank update, correction and write-back
@@ -185,7 +194,7 @@ one in every run without an error.
      - 2^14
    * - ``QUEUE_DEPTH``
      - 2
-     - 16
+     - 24
    * - Write-back buffer
      - 2
      - 2
@@ -208,10 +217,10 @@ credits, queue places and the input register add up to ``QUEUE_DEPTH``. The
 reference has no scrubber, so every check also holds that the scrubber never
 changes a result. Deadlock is checked by two waiting limits: the head of the
 queue stage reads within 16 cycles and the oldest write-back drains within 8.
-These limits only rule out a hang. At this size the head waits at most 10
-cycles (behind a same-bucket request and then a forced scrub of that bucket)
-and a write-back at most 1, which follow from two buckets and a free scrub
-timer and are not latencies of the design.
+These limits only rule out a hang. At this size the head waits at most 14
+cycles (behind a same-bucket request, then a forced scrub of that bucket and a
+forced scrub of the other) and a write-back at most 2, which follow from two
+buckets and a free scrub timer and are not latencies of the design.
 
 Left out: four ways (two ways give a rank permutation of 0 and 1), 256 buckets,
 one-bit errors in the committed run (``INJECTED_BITS=1`` selects them), the
@@ -219,6 +228,21 @@ payload of a real two-bit error (the injection flips check bits only, as
 ``ERR_INJECT`` does), descriptor contents other than the chunk number that
 wrote the slot, offsets, the scrubber's visit bound, the counters, the ring, a
 core reset in traffic, and the delay of the credit path.
+
+The model differs from the RTL of ``dde_bank`` in these points, which a
+reading of ``rtl/bank`` against the model shows and no run has checked:
+
+* The model stalls a request read while the write-back buffer holds two
+  entries. The RTL stalls while two reservations are held, and a reservation
+  lasts from a request's read to its write.
+* In the model a scrub's write-back takes a buffer place, so a scrub can fill
+  the buffer and stall a request, and a forced scrub needs a free place. The
+  RTL writes a scrub back from a register of its own, ahead of the buffer.
+* The model drains the oldest buffered write-back first. The RTL writes entry
+  0 before entry 1 whatever their age, and the two entries always hold
+  different buckets.
+* The model may start an idle scrub while the head of the queue waits on its
+  bucket. The RTL starts one only when no head waits.
 
 Decisions
 ---------
@@ -241,10 +265,11 @@ fix them. Where a switch breaks a rule, the model fails.
        not use the bucket port. It occupies the read stage, so no scrub starts
        in its cycle.
      - A descriptor has no bucket to protect.
-   * - The write-back is written at edge 7 straight from the result logic
-       when the port is free and the buffer is empty. Two requests to one
-       bucket are then served five cycles apart.
-     - A buffered write alone would give six cycles.
+   * - A write-back joins the buffer at edge 8 and reaches the SRAM at edge 9
+       at the earliest. A request holds its bucket until that write, so two
+       requests to one bucket are served seven cycles apart.
+     - Write data and address come from registers only, so the late read
+       decision reaches just the address multiplexer and the write enable.
    * - The port goes to a request read, then to the oldest buffered
        write-back, then to the scrubber. A forced scrub goes ahead of the
        request read but still needs a free buffer place.
@@ -266,10 +291,11 @@ fix them. Where a switch breaks a rule, the model fails.
        model, which does not check the bound.
    * - The write-back buffer is full when it holds two entries at the read
        decision. Write-backs still in the pipeline are not counted.
-     - A write-back formed while the buffer is full leaves it in the same
-       cycle as the oldest entry drains, and the model shows no overflow.
+     - A write-back that arrives at a full buffer joins it in the cycle in
+       which the oldest entry drains, and the model shows no overflow.
    * - A request's write-back keeps an expired way that it does not replace.
-       An uncorrectable way keeps its stored rank.
+       An uncorrectable way that it does not replace moves up by its stored
+       rank like every other way, and is written back invalid.
      - Expired and invalid ways are alike to a request, and the injection
        leaves the payload intact.
    * - The partner voids the credits it has returned when it sees
@@ -277,68 +303,93 @@ fix them. Where a switch breaks a rule, the model fails.
        After ``dix_ready`` rises it returns one credit per free buffer.
      - The engine's counter restarts at zero.
    * - ``dix_ready`` stays low until the partner has seen it low and every
-       credit pulse sent before has arrived, so the core reset must outlast
-       the link round trip.
+       credit pulse sent before has arrived. The engine holds it low for at
+       least four cycles after every core reset, so the partner's round trip
+       from ``dix_ready`` to ``dix_credit`` must not exceed four cycles, or
+       ``rst_n`` must be held low for longer than that round trip.
      - A pulse from before the reset is otherwise counted
        (``SHORT_CORE_RESET``).
 
 Results
 -------
 
-The runs below were made with ``run.sh`` on the project machine with four
-threads. Times are the verifier's own.
+The rows for the committed models come from ``make model``, and the others
+from ``model/murphi/run.sh dde_bank_pipeline`` with the setting shown. Every
+run used four threads on a machine that was running a layout at the same
+time, and the times are the verifier's own. The ``SCRUB_CANCEL=false`` run,
+and a run with both kinds of error injected, were given a limit of 900 s. A
+failing run stops at the first error that a thread finds, so its counts vary
+from run to run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 16 16 10 10
+   :widths: 20 30 14 14 8 14
 
    * - Model
      - Settings
      - States
      - Rules fired
      - Time
-     - Memory
+     - Verdict
    * - ``dde_protocol``
      - as committed
      - 5,473,200
      - 37,613,528
-     - 98 s
-     - 0.29 GB
+     - 79 s
+     - pass
    * - ``dde_bank_pipeline``
      - as committed
-     - 12,066,449
-     - 34,417,558
-     - 107 s
-     - 0.71 GB
+     - 35,382,878
+     - 84,875,256
+     - 175 s
+     - pass
    * - ``dde_bank_pipeline``
      - ``INJECTED_BITS=1``
-     - 11,147,870
-     - 31,307,442
-     - 102 s
-     -
+     - 32,227,871
+     - 76,294,175
+     - 160 s
+     - pass
    * - ``dde_bank_pipeline``
      - ``FORCED_SCRUB_HOLDS=false``
-     - 10,816,461
-     - 32,761,283
-     - 99 s
-     -
+     - 31,310,072
+     - 78,733,761
+     - 157 s
+     - pass
    * - ``dde_bank_pipeline``
      - ``SCRUB_CANCEL=false``
-     - 15,305,094
-     - 46,758,051
-     - 146 s
-     -
+     - 51,110,452
+     - 129,808,760
+     - 259 s
+     - pass
+   * - ``dde_bank_pipeline``
+     - ``NO_BUCKET_INTERLOCK=true``
+     - 24,686
+     - 25,670
+     - 0 s
+     - fail, request compares a bucket written after its read
+   * - ``dde_bank_pipeline``
+     - ``SCRUB_IGNORES_INTERLOCK=true``
+     - 163,544
+     - 269,131
+     - 0 s
+     - fail, scrubber holds a stale copy of its bucket
+   * - ``dde_bank_pipeline``
+     - ``DESCRIPTOR_AT_INPUT=true``
+     - 396
+     - 537
+     - 0 s
+     - fail, request sees a descriptor out of issue order
 
-Both models had to be cut to finish in five minutes. The first message model,
-with the spine, the result path and the credit wire as separate messages,
-passed 56 million states in 300 s without finishing. The spine and result
-paths were then made immediate and the flit FIFO reduced to one entry (two
-entries took 147 s). The first bank model passed 50 million states in 300 s.
-It was reduced by giving contents to one bucket only, by making the tags a
-symmetric type, by reading the bucket lazily at edge 6, and by replacing a
-liveness property with the waiting limits, which had cost about 100 s for 3
-million states. Injecting both kinds of error in one run took 176 s, so the
-committed run injects two-bit errors and a second run covers one-bit errors.
+Both models are cut to finish in five minutes. The message model with the
+spine, the result path and the credit wire as separate messages does not
+finish in 300 s, so the spine and result paths take no time and the flit FIFO
+has one entry (two entries take 128 s). The bank model gives contents to one
+bucket only, makes the tags a symmetric type, reads the bucket lazily at edge
+6, and checks for a hang with the waiting limits rather than a liveness
+property, which is much slower to check. Injecting both kinds of error in one
+run takes 293 s, so the committed run injects two-bit errors and a second run
+covers one-bit errors. The verifiers are built with ``-O3``, because with
+``-O2`` the committed bank run takes 290 s.
 
 Counterexamples
 ---------------
@@ -382,21 +433,24 @@ testbench case that it gives.
        never receives a flit without a free buffer.
    * - ``dde_bank_pipeline``
        ``NO_BUCKET_INTERLOCK``
-     - Request compares a bucket written after its read
+     - Stale bucket compared, or request compares a bucket written after its
+       read, whichever a thread reaches first
      - Requests A and B to bucket X are registered in cycles 1 and 2 at an
-       idle bank. B reads X in cycle 3, before A's write-back lands in cycle
-       6. With different tags B misses on the old bucket and picks the way
-       that A filled, so A's insertion is lost and one victim is reported
-       twice. In the design B reads X in cycle 7. With the descriptor of A's
-       chunk between them and one tag, B must hit A's entry.
+       idle bank. B reads X in cycle 3 and compares it in cycle 6, before A's
+       write-back lands in cycle 8. With different tags B misses on the old
+       bucket and picks the way that A filled, so A's insertion is lost and
+       one victim is reported twice. In the design B reads X in cycle 9. With
+       the descriptor of A's chunk between them and one tag, B must hit A's
+       entry.
    * - ``dde_bank_pipeline``
        ``SCRUB_IGNORES_INTERLOCK``
      - Scrubber holds a stale copy of its bucket
-     - At an idle bank the scrubber reads bucket X, and request A reads X in
-       the next cycle and cancels that scrub. The scrubber retries X in the
-       cycle after, while A is in flight. A's write-back lands during the
-       scrub, and the scrub's write-back, without A's insertion, would land
-       after it.
+     - At an idle bank the scrubber reads bucket X in cycle 0, and request A
+       reads X in cycle 2 and cancels that scrub. Two descriptors take the
+       read slot in cycles 3 and 4, and the scrubber reads X again in cycle 5,
+       while A is in flight. A's write-back lands in cycle 8, between the
+       scrub's read and its compare, and the scrub's write-back, without A's
+       insertion, would land after it.
    * - ``dde_bank_pipeline``
        ``DESCRIPTOR_AT_INPUT``
      - Request sees a descriptor out of issue order

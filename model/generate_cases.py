@@ -506,7 +506,7 @@ def compress_repeats(written, concrete):
 
 # timing estimate for the cases that must not drop anything
 
-def estimate_load(ops, evaluation, limit=None, depth=10, same_bucket_cycles=5):
+def estimate_load(ops, evaluation, limit=None, depth=10, same_bucket_cycles=7):
     # a rough cycle count of the stated pipeline: issue two a cycle, one bank read a
     # cycle, a bucket busy until its write-back, one flit a cycle on the link
     events = []

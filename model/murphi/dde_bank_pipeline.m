@@ -101,6 +101,8 @@ var
   stage5: item_t;
   stage6: item_t;
   stage6_line: line_t;
+  stage7: item_t;
+  stage7_line: line_t;
   write_back: record
     count: write_back_count_t;
     entry: array[write_back_position_t] of write_back_t;
@@ -317,7 +319,8 @@ begin
   if (stage3.kind = REQUEST & stage3.bucket = bucket)
      | (stage4.kind = REQUEST & stage4.bucket = bucket)
      | (stage5.kind = REQUEST & stage5.bucket = bucket)
-     | (stage6.kind = REQUEST & stage6.bucket = bucket) then
+     | (stage6.kind = REQUEST & stage6.bucket = bucket)
+     | (stage7.kind = REQUEST & stage7.bucket = bucket) then
     return true;
   endif;
   for i: write_back_position_t do
@@ -339,7 +342,8 @@ begin
   if (stage3.kind = SCRUB & stage3.forced & stage3.bucket = bucket)
      | (stage4.kind = SCRUB & stage4.forced & stage4.bucket = bucket)
      | (stage5.kind = SCRUB & stage5.forced & stage5.bucket = bucket)
-     | (stage6.kind = SCRUB & stage6.forced & stage6.bucket = bucket) then
+     | (stage6.kind = SCRUB & stage6.forced & stage6.bucket = bucket)
+     | (stage7.kind = SCRUB & stage7.forced & stage7.bucket = bucket) then
     return true;
   endif;
   for i: write_back_position_t do
@@ -354,7 +358,7 @@ end;
 function scrub_busy(): boolean;
 begin
   if stage3.kind = SCRUB | stage4.kind = SCRUB | stage5.kind = SCRUB
-     | stage6.kind = SCRUB then
+     | stage6.kind = SCRUB | stage7.kind = SCRUB then
     return true;
   endif;
   for i: write_back_position_t do
@@ -401,6 +405,10 @@ begin
   endfor;
   if (stage6.kind = REQUEST | stage6.kind = SCRUB) & has_data(stage6.bucket)
      & holds_chunk(stage6_line, chunk) then
+    return false;
+  endif;
+  if stage7.kind != EMPTY & has_data(stage7.bucket)
+     & holds_chunk(stage7_line, chunk) then
     return false;
   endif;
   for i: position_t do
@@ -453,6 +461,9 @@ end;
 function settled(bucket: bucket_t): boolean;
 begin
   if (stage6.kind = REQUEST | stage6.kind = SCRUB) & stage6.bucket = bucket then
+    return false;
+  endif;
+  if stage7.kind != EMPTY & stage7.bucket = bucket then
     return false;
   endif;
   for i: write_back_position_t do
@@ -570,8 +581,19 @@ begin
       scrub(line);
       stage6_line := line;
   endswitch;
-  stage6 := item;
-  undefine stage6.overwritten;
+
+  -- keep only what the later stages use
+  undefine stage6;
+  stage6.kind := EMPTY;
+  if item.kind = REQUEST then
+    stage6.kind := REQUEST;
+    stage6.bucket := item.bucket;
+    stage6.chunk := item.chunk;
+  elsif item.kind = SCRUB then
+    stage6.kind := SCRUB;
+    stage6.bucket := item.bucket;
+    stage6.forced := item.forced;
+  endif;
 end;
 
 procedure write_sram(entry: write_back_t);
@@ -613,18 +635,13 @@ begin
        & (SCRUB_IGNORES_INTERLOCK | !request_holds(scrub_bucket));
 end;
 
-function write_back_forms(): boolean;
-begin
-  return stage6.kind = REQUEST | stage6.kind = SCRUB;
-end;
-
 -- a scrubber kept out of the port too long takes the next read slot ahead
 -- of the queue. Its timer is left free here, so it may fall due in any cycle
 -- where that changes what happens.
 function forcing_matters(): boolean;
 begin
   return write_back.count < WRITE_BACK_DEPTH & scrub_may_start()
-       & (head_reads(queue_head()) | write_back.count > 0 | write_back_forms());
+       & (head_reads(queue_head()) | write_back.count > 0);
 end;
 
 procedure clock(arrival: item_t; scrub_due: boolean);
@@ -644,24 +661,23 @@ begin
   forced := scrub_due & forcing_matters();
   read := !forced & head_reads(head);
 
-  -- the write-back formed at this edge can go straight to the SRAM when the
-  -- port is free and no older write-back waits.
-  formed := write_back_forms();
+  -- result register into the write-back buffer
+  formed := stage7.kind != EMPTY;
   undefine entry;
   if formed then
-    entry.bucket := stage6.bucket;
-    entry.scrub := stage6.kind = SCRUB;
+    entry.bucket := stage7.bucket;
+    entry.scrub := stage7.kind = SCRUB;
     if entry.scrub then
-      entry.forced := stage6.forced;
+      entry.forced := stage7.forced;
     endif;
-    if has_data(stage6.bucket) then
-      entry.line := stage6_line;
+    if has_data(stage7.bucket) then
+      entry.line := stage7_line;
     endif;
   endif;
 
   -- scrubber takes a port cycle nobody else wants
   scrub_read := forced
-              | (!read & write_back.count = 0 & !formed & scrub_may_start());
+              | (!read & write_back.count = 0 & scrub_may_start());
   port_free := !(read & head.kind = REQUEST) & !scrub_read;
 
   -- waiting time, saturating one above its limit
@@ -681,6 +697,10 @@ begin
     cancel_scrub(stage3, head.bucket);
     cancel_scrub(stage4, head.bucket);
     cancel_scrub(stage5, head.bucket);
+    cancel_scrub(stage6, head.bucket);
+    if stage6.kind = EMPTY then
+      undefine stage6_line;
+    endif;
     if formed & entry.scrub & entry.bucket = head.bucket
        & !(FORCED_SCRUB_HOLDS & entry.forced) then
       formed := false;
@@ -699,7 +719,7 @@ begin
     endfor;
   endif;
 
-  -- write-back buffer
+  -- write-back buffer, written from its own registers only
   if port_free & write_back.count > 0 then
     write_sram(write_back.entry[0]);
     if write_back.count = 2 then
@@ -707,9 +727,6 @@ begin
     endif;
     write_back.count := write_back.count - 1;
     undefine write_back.entry[write_back.count];
-  elsif port_free & formed then
-    write_sram(entry);
-    formed := false;
   endif;
   if formed then
     if write_back.count = WRITE_BACK_DEPTH then
@@ -719,7 +736,20 @@ begin
     write_back.count := write_back.count + 1;
   endif;
 
-  -- pipeline advance
+  -- pipeline advance, descriptors end at edge 6
+  undefine stage7;
+  stage7.kind := EMPTY;
+  undefine stage7_line;
+  if stage6.kind = REQUEST | stage6.kind = SCRUB then
+    stage7.kind := stage6.kind;
+    stage7.bucket := stage6.bucket;
+    if stage6.kind = SCRUB then
+      stage7.forced := stage6.forced;
+    endif;
+    if has_data(stage6.bucket) then
+      stage7_line := stage6_line;
+    endif;
+  endif;
   enter_stage6(stage5);
   stage5 := stage4;
   stage4 := stage3;
@@ -787,6 +817,8 @@ begin
   stage5 := no_arrival();
   stage6 := no_arrival();
   undefine stage6_line;
+  stage7 := no_arrival();
+  undefine stage7_line;
   write_back.count := 0;
   undefine write_back.entry;
   -- contents before the sweep are arbitrary
