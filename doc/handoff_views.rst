@@ -51,11 +51,23 @@ Top timing model
 ~~~~~~~~~~~~~~~~
 
 ``write_timing_model`` is run once for each corner, on ``6_final.odb`` with the
-bank's model of the same corner, sign-off's SPEF and ``dde_top.func.sdc``, read
-with ``::writing_timing_model`` (no port drivers), ``::clock_tree_built`` and
-``::scan_en_free``, so the shift arcs exist. A loaded driver without parasitics
-stops the step. The model has 659 signal pins and the plain input pins ``VDD``
-and ``VSS``, as the bank's models do.
+bank's handed-off model of the same corner, sign-off's SPEF and
+``dde_top.func.sdc``, read with ``::writing_timing_model`` (no port drivers),
+``::clock_tree_built`` and ``::scan_en_free``, so the shift arcs exist. A
+loaded driver without parasitics stops the step. The model has 659 signal pins
+and the plain input pins ``VDD`` and ``VSS``, as the bank's models do.
+
+``write_timing_model`` gives every output the late arrival of its
+clock-to-output, at every corner. The slow and typical models keep it. In the
+fast models of both levels each output's ``cell_rise`` and ``cell_fall``
+tables are moved so that their value at 0 fF is the early arrival of that
+transition at FF with the SDC's derates, and they keep their slope with load
+(``flow/early_outputs.tcl``). The arrivals are taken in a session with the
+routed level, sign-off's FF extraction and the level's functional SDC, read as
+for the model. The step stops if an output has no early path. The top's fast
+model is written over the bank's moved one. The flow's own fast view of the
+bank, ``views/dde_bank_fast.lib``, which the top's layout read, keeps the late
+arrival.
 
 The model must be read with these properties in mind, all measured on the
 top of run T7 with the bank views of run R8:
@@ -63,8 +75,6 @@ top of run T7 with the bank views of run R8:
 * The setup and hold constraints of the inputs carry neither the 5% derates nor
   the clock uncertainty of the SDC. With both removed, STA of the top over the
   bank's models gives the model's figures to 0.1 ps.
-* The clock-to-output of the fast model is the late arrival at FF. The early
-  arrival of ``dix_data[62]`` is 602.2 ps against the model's 624.8 ps.
 * ``set_load`` on a port does not count on a net with extracted parasitics, so
   the output tables hold the top's delay at the load they are read at.
 
@@ -78,7 +88,9 @@ constraint of an input to its first registers and the clock-to-output of an
 output from its last, in both modes. Each sampled port is timed against its
 clock at the port with a delay of 0, once with the SDC and once with its derates
 and uncertainties removed (nominal). The ``scan_en`` port is sampled in shift
-mode only, since ``func`` holds it by case analysis.
+mode only, since ``func`` holds it by case analysis. The step stops, and leaves
+its table in the work folder, when a clock-to-output arc of the fast model lies
+after the flat early arrival of its output, with the SDC or nominal.
 
 The top of run W4 with its bank views gave these differences, flat less
 model, over 23 input and 16 output figures in each column (run W2 with W1's

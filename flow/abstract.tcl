@@ -7,7 +7,15 @@ estimate_parasitics -placement
 
 set corner [lindex $corners 0]
 file mkdir $stage_dir/abstract
-write_timing_model -library_name dde_bank_$corner -cell_name dde_bank $stage_dir/abstract/dde_bank_$corner.lib
+set view $stage_dir/abstract/dde_bank_$corner.lib
+if {$corner ne "fast"} {
+  write_timing_model -library_name dde_bank_$corner -cell_name dde_bank $view
+} else {
+  write_timing_model -library_name dde_bank_$corner -cell_name dde_bank $view.late
+  source flow/early_outputs.tcl
+  early_output_arcs $view.late $view
+  file delete $view.late
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/abstract/dde_bank.lef
 }

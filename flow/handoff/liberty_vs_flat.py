@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -47,6 +48,9 @@ def fail(message):
 # model is the same with the ports' loads set to 0, and the flat arrival at an output is
 # the model's delay at 0 fF. So the model is read at 0 fF.
 OUTPUT_LOAD = 0.0
+
+# flat arrivals are printed to 0.01 ps
+ARRIVAL_ROUNDING = 0.005
 
 
 def tokens(text):
@@ -268,6 +272,7 @@ def main():
              f"{'flat nominal ps':>15} {'diff ps':>8}  register"
     lines = [header]
     worst = {}
+    late = []
     for mode, corner, _, prefix in jobs:
         check = CORNERS[corner]
         ports = [row[0] for row in expected[(mode, corner)]]
@@ -284,6 +289,9 @@ def main():
             key = (direction, check)
             worst.setdefault(key, [])
             worst[key].append((nominal_difference, difference))
+            # a hold analysis with the fast model must never see an output change later than flat timing
+            if direction == "output" and check == "hold" and min(difference, nominal_difference) < -ARRIVAL_ROUNDING:
+                late.append(f"{port} {mode} {value:.1f} ps against {min(flat_value, nominal_value):.1f} ps")
     lines.append("")
     lines.append("difference = flat - model; flat nominal is the same session with the SDC's derates and "
                  "clock uncertainties removed")
@@ -292,9 +300,14 @@ def main():
         sdc_values = [value[1] for value in values]
         lines.append(f"{direction} {check}: flat - model {min(sdc_values):+.1f} to {max(sdc_values):+.1f} ps, "
                      f"nominal {min(nominal_values):+.1f} to {max(nominal_values):+.1f} ps, {len(values)} figures")
-    with open(args.out, "w") as handle:
+    table = os.path.join(args.work, "liberty_vs_flat.txt")
+    with open(table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[-5:]))
+    if late:
+        fail(f"{len(late)} clock-to-output arcs of the fast model lie after the flat early arrival: "
+             + "; ".join(late) + f"; table in {table}")
+    shutil.copyfile(table, args.out)
     print(f"liberty against flat written to {args.out}")
 
 

@@ -19,6 +19,9 @@ HANDOFF_SOURCES = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1
 HANDOFF_BANK_VIEWS = $(BUILD)/dde_bank/views/dde_bank.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/dde_bank/views/dde_bank_$(corner).lib)
 HANDOFF_TOP_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dde_top/dde_top_$(corner).lib)
+# the bank's views as handed off, read by the top's timing models
+HANDOFF_BANK_OWN_VIEWS = $(HANDOFF)/dde_bank/dde_bank.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dde_bank/dde_bank_$(corner).lib)
 
 # step name, then the commands; prints the step's time
 define handoff_step
@@ -29,8 +32,8 @@ endef
 
 # openroad log name,environment,script
 define handoff_openroad
-env $(2) OUT_DIR=$(HANDOFF)/dde_top/work BANK_VIEWS=$(BUILD)/dde_bank/views TOP_DB=$(BUILD)/dde_top/6_final.odb \
-  THREADS=$(HANDOFF_THREADS) timeout $(STAGE_TIMEOUT) $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -exit $(3) \
+env OUT_DIR=$(HANDOFF)/dde_top/work BANK_VIEWS=$(BUILD)/dde_bank/views TOP_DB=$(BUILD)/dde_top/6_final.odb \
+  THREADS=$(HANDOFF_THREADS) $(2) timeout $(STAGE_TIMEOUT) $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -exit $(3) \
   > $(HANDOFF)/logs/$(1).log 2>&1 \
   || { tail -n 20 $(HANDOFF)/logs/$(1).log; echo "$(1) failed, log in $(HANDOFF)/logs/$(1).log"; exit 1; }
 endef
@@ -49,7 +52,7 @@ endef
 
 .PHONY: handoff handoff-dde_bank handoff-dde_top handoff-flat-timing
 handoff: handoff-dde_bank handoff-dde_top handoff-flat-timing
-handoff-dde_bank: $(HANDOFF)/dde_bank/copies.stamp $(HANDOFF)/dde_bank/scan_chains.txt
+handoff-dde_bank: $(HANDOFF)/dde_bank/copies.stamp $(HANDOFF)/dde_bank/dde_bank_fast.lib $(HANDOFF)/dde_bank/scan_chains.txt
 handoff-dde_top: $(HANDOFF)/dde_top/copies.stamp $(HANDOFF)/dde_top/scan_chains.txt $(HANDOFF)/dde_top/dde_top.lef \
   $(HANDOFF_TOP_LIBS) $(HANDOFF)/dde_top/liberty_vs_flat.txt
 
@@ -58,9 +61,21 @@ $(HANDOFF)/dde_bank/copies.inputs: FORCE
 	@sh flow/util/inputs_sum.sh $@ $(call HANDOFF_SOURCES,dde_bank) $(HANDOFF_BANK_VIEWS)
 $(HANDOFF)/dde_bank/copies.stamp: $(HANDOFF)/dde_bank/copies.inputs
 	$(call handoff_step,copies of dde_bank,$(call handoff_copy,dde_bank); \
-	  cp $(HANDOFF_BANK_VIEWS) $(HANDOFF)/dde_bank/; \
+	  cp $(filter-out %_fast.lib,$(HANDOFF_BANK_VIEWS)) $(HANDOFF)/dde_bank/; \
 	  GDS=$(HANDOFF)/dde_bank/dde_bank.gds TOP_CELL=dde_bank $(KLAYOUT) -b -r flow/handoff/gds_check.py; \
 	  touch $@)
+
+# The flow's fast view gives each output its late arrival at FF, so a hold analysis at the
+# top would see the bank's outputs change too late. The handed-off view gives the early one.
+$(HANDOFF)/dde_bank/fast_view.inputs: FORCE
+	@sh flow/util/inputs_sum.sh $@ $(BUILD)/dde_bank/6_final.odb $(BUILD)/dde_bank/views/dde_bank_fast.lib \
+	  $(HANDOFF_SIGNOFF)/dde_bank/parasitics/FF.spef $(wildcard $(SDC_DIR)/dde_bank.*.sdc) \
+	  flow/handoff/bank_fast_view.tcl flow/early_outputs.tcl
+$(HANDOFF)/dde_bank/dde_bank_fast.lib: $(HANDOFF)/dde_bank/fast_view.inputs
+	$(call handoff_step,fast view of dde_bank,mkdir -p $(HANDOFF)/dde_bank; rm -f $@; \
+	  $(call handoff_openroad,bank_fast_view,BANK_DB=$(BUILD)/dde_bank/6_final.odb \
+	    BANK_SPEF=$(HANDOFF_SIGNOFF)/dde_bank/parasitics/FF.spef SDC=$(SDC_DIR)/dde_bank.func.sdc \
+	    MODEL_IN=$(BUILD)/dde_bank/views/dde_bank_fast.lib MODEL_OUT=$@,flow/handoff/bank_fast_view.tcl))
 
 # the top's GDS holds the banks' layout
 $(HANDOFF)/dde_top/copies.inputs: FORCE
@@ -93,13 +108,15 @@ $(HANDOFF)/dde_top/dde_top.lef: $(HANDOFF)/dde_top/abstract.inputs
 	    --def $(BUILD)/dde_top/6_final.def --out $@)
 
 # one corner a session, since with several loaded the fast view gets the slow delays
-$(HANDOFF)/dde_top/timing_model.inputs: FORCE
-	@sh flow/util/inputs_sum.sh $@ $(BUILD)/dde_top/6_final.odb $(BUILD)/dde_top/6_final.v $(HANDOFF_BANK_VIEWS) \
+$(HANDOFF)/dde_top/timing_model.inputs: FORCE | $(HANDOFF)/dde_bank/copies.stamp $(HANDOFF)/dde_bank/dde_bank_fast.lib
+	@sh flow/util/inputs_sum.sh $@ $(BUILD)/dde_top/6_final.odb $(BUILD)/dde_top/6_final.v $(HANDOFF_BANK_OWN_VIEWS) \
 	  $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_SIGNOFF)/dde_top/parasitics/$(tag).spef) \
-	  $(wildcard $(SDC_DIR)/dde_top.*.sdc) flow/handoff/timing_model.tcl flow/handoff/model_check.py
+	  $(wildcard $(SDC_DIR)/dde_top.*.sdc) flow/handoff/timing_model.tcl flow/handoff/model_check.py \
+	  flow/early_outputs.tcl
 $(HANDOFF_TOP_LIBS) &: $(HANDOFF)/dde_top/timing_model.inputs
 	$(call handoff_step,timing models of dde_top,mkdir -p $(HANDOFF)/dde_top/work; rm -f $(HANDOFF_TOP_LIBS); \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_openroad,timing_model_$(corner),CORNER=$(corner) \
+	    BANK_VIEWS=$(HANDOFF)/dde_bank \
 	    TOP_SPEF=$(HANDOFF_SIGNOFF)/dde_top/parasitics/$(HANDOFF_TAG_$(corner)).spef \
 	    SDC=$(SDC_DIR)/dde_top.func.sdc,flow/handoff/timing_model.tcl);) \
 	  python3 flow/handoff/model_check.py --netlist $(BUILD)/dde_top/6_final.v \

@@ -64,7 +64,7 @@ $(eval $(call stage,dde_top,4_place,flow/place.tcl,$(call PLACE_INPUTS,dde_top) 
 
 # bank abstract and timing views of the placed bank, one corner a session, for trials of
 # the top ahead of the bank's routing (make abstract)
-$(BUILD)/dde_bank/abstract.inputs: $(BUILD)/dde_bank/$(BANK_ABSTRACT_STAGE).odb flow/abstract.tcl \
+$(BUILD)/dde_bank/abstract.inputs: $(BUILD)/dde_bank/$(BANK_ABSTRACT_STAGE).odb flow/abstract.tcl flow/early_outputs.tcl \
     flow/common.tcl $(SDC_DIR)/dde_bank.func.sdc $(SDC_DIR)/dde_bank.common.sdc $(SDC_DIR)/dde_bank.ports.sdc FORCE
 	@sh flow/util/inputs_sum.sh $@ $(filter-out FORCE,$^)
 $(BANK_VIEWS) &: $(BUILD)/dde_bank/abstract.inputs
