@@ -94,7 +94,9 @@ after the flat early arrival of its output, with the SDC or nominal.
 
 The top of run W4 with its bank views gave these differences, flat less
 model, over 23 input and 16 output figures in each column (run W2 with W1's
-views in brackets):
+views in brackets). Both runs wrote the fast model with the late
+clock-to-output, so their FF output rows are those that the step now stops on;
+no run has yet written the moved model of a routed top.
 
 =========================  ==========================================  ======================================
 Arc                        With the SDC (ps)                           Nominal (ps)
@@ -114,12 +116,10 @@ chain of bank 7, is 4,843.9 ps in ``func`` against 103.8 ps flat: the bank's
 view raises the setup check of its ring chain's scan input to the shift
 budget in both modes (*Port budgets of the bank partition*), and the top's
 model carries that check out to its port. ``scan_in[38]`` gives -135.0 ps in
-nominal setup and -74.5 ps in nominal hold. At FF the model's late
-clock-to-output lies 15.1 to 136.1 ps after the flat early arrival, the most
-at ``s_axis_tready``. A chip-level analysis with this model must therefore add
-the engine's derates and uncertainty, must not take the fast model's
-clock-to-output as a hold figure, and should time the scan inputs that pass
-into a bank with the netlists.
+nominal setup and -74.5 ps in nominal hold. A chip-level analysis with the
+model must therefore add the engine's derates and uncertainty to the input
+checks, and should time the scan inputs that pass into a bank with the
+netlists.
 
 Run times
 ~~~~~~~~~

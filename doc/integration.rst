@@ -46,7 +46,7 @@ File in ``build/LEVEL/``       Level  Content
                                       a layout picture
 ``views/dde_bank.lef``         bank   Abstract for the top
 ``views/dde_bank_CORNER.lib``  bank   Timing model, ``CORNER`` slow (SS), fast (FF) or
-                                      typical (TT)
+                                      typical (TT), with each output's late arrival
 ``abstract/dde_bank*``         bank   Abstract and slow and fast models of the placed bank,
                                       for trials of the top only (``make abstract``)
 =============================  =====  ======================================================
@@ -274,7 +274,11 @@ arcs on ``clk`` carry the earliest and latest register's insertion delay
 without a port driver, and a comment at the head of each view gives the mean
 clock arrival at the bank's registers at that corner, from which the top
 places each pair's bank clock buffer (*Clock structure*, section Banks). A new
-bank view therefore needs a new top clock tree. The port budgets have been measured
+bank view therefore needs a new top clock tree. These views give every output
+its late arrival, at FF too. The fast models handed off for both levels give
+each output transition its early arrival at FF instead, so that a hold
+analysis with them never sees an output change later than the layout does
+(*Hand-off views*, section Top timing model). The port budgets have been measured
 in the eight placed contexts of the routed top of run W4: every hold figure
 is met, and one functional-mode setup figure misses (*Port budgets of the
 bank partition*, section Check against the placed contexts).
@@ -326,6 +330,14 @@ These limits follow from the flow itself:
   the chip should time the engine's ports with the netlists and SPEF where a
   figure is close.
 * Each SPEF is one extraction, read for every corner.
+* The bank's fast view that the top's layout reads gives each bank output its
+  late arrival at FF, so the top's own hold repair sees those outputs change
+  too late. Flat timing and sign-off, which read the netlists, judge hold
+  across the bank's edge. Moving that view to the early arrival changes an
+  input of every stage of the top.
+* Release 1.0's hand-off views were written with the late clock-to-output in
+  the fast models of both levels. The moved fast models have been written for
+  a routed bank (run W5) but not yet for a routed top.
 * The SRAM views are typical only and their cells are empty in the GDS.
 * Flat timing of shift mode leaves ``scan_en`` free, because OpenSTA passes no
   clock through an ICG whose SE is held at 1 (*Netlist verification*, section

@@ -406,6 +406,30 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.8%, 54.5%
      - 66,527, 21,208
      - ``w4_whole_run.rst``, section Release 1.0
+   * - W5 bank
+     - bank
+     - release 1.0 again from an empty build: sign-off (PASS, figures equal to
+       W4's record)
+     - +9.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 54.5%
+     - 21,208
+     - ``w5_release_rebuild.rst``
+   * - W5 top
+     - top
+     - release 1.0 again from an empty build: clock tree, then global and
+       detailed route (not finished in the session)
+     - +2.8
+     - 0
+     - +4.8
+     - 
+     - 
+     - 18.8%
+     - 62,230
+     - ``w5_release_rebuild.rst``
    * - C1
      - both
      - CI steps

@@ -71,12 +71,28 @@ protocol models, the full RTL, the self-checking testbenches of the top and
 the bank, constraints for both modes at both levels, synthesis, and both
 levels on the freeze outline from RTL to GDS in one whole run from an empty
 build, each signed off with `--record` and with `--release` (W4), and the
-hand-off views built from W4's databases. The
+hand-off views built from W4's databases, whose fast models give each output
+its late arrival. The
 top's setup margin, +24.9 ps, is above the +5.3 ps of run W2, and its IR
 drop is 1.34% against 2% (T7: 1.99%). Flat timing now passes in both modes
 in all eight contexts, and every port hold budget is met, since the top's
 hold repair counts the bank outputs and `scan_en` as the checks do
 (`top_hold_targets`, commit `2ddfc1a`).
+
+**Hand-off views.** From commit `ced2740` the hand-off step gives the fast
+models of both levels each output transition's early arrival at FF, and its
+check against flat timing stops when a fast output arc lies after the flat
+early arrival (*Hand-off views*, section Top timing model). Release 1.0's views
+were written before that. W4's databases are not on the machine of this
+session, so run W5 builds release 1.0 again from an empty build at `4eccecb`
+(`runs/w5_release_rebuild.rst`). At this commit W5 has signed off the bank
+(`SIGNOFF PASS dde_bank`, 29 checks, every figure equal to W4's record), the
+bank's moved fast model is written (144 tables, -7.7 to -33.9 ps), and the
+top has reached global route with W4's placement and clock tree figures.
+
+The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
+earliest, as the RTL does, so it serves one bucket every seven cycles, and
+passes `make model` in 175 s (`dde_bank_pipeline`) and 79 s (`dde_protocol`).
 
 What is open, each in `signoff/pending` where it is a miss:
 
@@ -86,6 +102,12 @@ What is open, each in `signoff/pending` where it is a miss:
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
+- The hand-off views of release 1.0 with the moved fast models, and the
+  check of the top's model against flat timing on them, wait for W5's routed
+  top and its sign-off run.
+- The flow's own fast view of the bank, which the top's layout reads, keeps
+  the late arrival at its outputs, since a change there reruns the top's
+  layout (*Integration of the Celesta-DDE engine*, Known limits).
 
 ## Release 1.0
 
@@ -97,9 +119,9 @@ only documents, records and the project rows of `signoff/pending`.
 - `signoff run --release` at commit `ec7bf28` on W4's databases: `SIGNOFF
   PASS dde_top` (30 checks, 36 min 49 s) and `SIGNOFF PASS dde_bank` (29
   checks, 19 min 18 s).
-- `make handoff` on W4's build writes the views of both levels under
+- `make handoff` on W4's build wrote the views of both levels under
   `build/handoff/` (*Hand-off views*; *Integration of the Celesta-DDE
-  engine*).
+  engine*), with the late clock-to-output in the fast models.
 - Closed: both levels signed off, flat timing in both modes in all eight
   contexts, every port hold budget.
 - Open, not signed off: `port_budgets` (bank 0's `scan_out[14]` in
