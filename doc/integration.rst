@@ -295,8 +295,9 @@ The open items stand in ``signoff/pending``, all of them open.
 * The top of run W4 passes its sign-off run with ``--record`` (+24.9 ps
   setup, +1.3 ps hold, 1.17% and 1.34% of static IR drop on VDD and VSS
   against 2%, clock slew 43.9 ps at TT against 60, no router marker after
-  the marker repair). Its hold margin is thin: the worst hold paths run from
-  one ``u_front.u_rabin`` register straight into another.
+  the marker repair). Its hold margin is thin: the worst hold paths run
+  between ``u_front.u_rabin`` registers through two RVT XOR cells, on clock
+  branches that share only the trunk's first buffer.
 * Two VSS via stacks of the top's grid, from an M2 rail to the M5 strap at
   x = 174.88 um (y = 184.14 and 186.84 um), are taken off by the marker
   repair, where signal wires ran against them (run W4).

@@ -420,15 +420,15 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``w5_release_rebuild.rst``
    * - W5 top
      - top
-     - release 1.0 again from an empty build: clock tree, then global and
-       detailed route (not finished in the session)
-     - +2.8
+     - release 1.0 again from an empty build: global route, W4's figures
+       (detailed route not finished in the session)
+     - +37.1
      - 0
-     - +4.8
+     - -0.2
      - 
      - 
-     - 18.8%
-     - 62,230
+     - 19.8%
+     - 66,527
      - ``w5_release_rebuild.rst``
    * - C1
      - both

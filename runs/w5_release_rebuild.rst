@@ -73,12 +73,51 @@ The top
   the head), 815 s.
 - ``reports/5_cts.rpt``: 62,230 cells, setup +2.8 ps at SS and hold +4.8 ps
   at FF, W4's figures.
+- ``reports/5_1_grt.rpt``: 66,527 cells, 19.8% of the core less the banks,
+  setup +37.1 ps at SS and hold -0.2 ps at FF, and ``5_1_grt_ports.rpt`` port
+  setup +37.1 ps and hold +7.7 ps, all W4's figures, in 5,810 s (W4:
+  3,605 s).
+- Detailed route started at 16:03 at 14 threads.
+
+The top's thin hold at the Rabin terms
+--------------------------------------
+
+W4's sign-off hold, +1.3 ps, lies at ``u_front.u_rabin.term_1[343]_reg/D``
+from ``history_2[87]_reg``. An STA session on W5's ``5_1_grt.odb`` (global
+route run again, the functional SDC, the global-route estimate of the wires,
+two threads beside the detailed route) reads these paths as the stage's hold
+repair left them:
+
+- The 512 ``term_1`` endpoints have hold slacks from +11.0 ps up at FF, and
+  ``term_1[343]`` has +11.9 ps, so the repair's 12 ps margin stops just
+  short of them and the extracted wires then take 10.6 ps away.
+- The data path holds two RVT ``XOR2x2`` cells, which the ECO's hold swaps
+  (LVT or SLVT cells only) cannot slow.
+- Launch and capture share only the clock port and ``clkbuf_trunk_foot``.
+  The launch clock runs through pair 0's tap and the history clock gate to
+  360.4 ps, the capture clock through the foot's register tree to 423.4 ps,
+  and the clock reconvergence pessimism removal is 4.4 ps.
+
+.. code-block:: text
+
+   0.75  360.43 ^ u_front.u_rabin.history_2[87]_reg/CLK (SDFHx1_ASAP7_75t_L)
+  42.94  403.36 ^ u_front.u_rabin.history_2[87]_reg/QN (SDFHx1_ASAP7_75t_L)
+  21.89  425.25 ^ _74559_/Y (XOR2x2_ASAP7_75t_R)
+  19.07  444.32 v _74560_/Y (XOR2x2_ASAP7_75t_R)
+   1.66  423.42 ^ u_front.u_rabin.term_1[343]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   8.00  431.42   clock uncertainty
+  -4.37  427.05   clock reconvergence pessimism
+   5.65  432.70   library hold time
+
+To beat +5.7 ps at sign-off, the top's global-route hold repair needs a
+margin of about 17 ps on these paths, or the two clock branches need to be
+closer. Either changes the top's layout, so neither is tried here.
 
 Not done in this session
 ------------------------
 
-At this machine's pace the top's detailed route alone takes four to five
-hours, so the top's final database, its sign-off run and the hand-off views
+The top's stages have taken 1.5 to 1.6 times W4's time here, which puts
+its detailed route at about five hours, so the top's final database, its sign-off run and the hand-off views
 with the moved fast models, with the check against flat timing, are not
 reached in this session. Whether W5's top is byte-identical to W4's is not
 known.

@@ -43,7 +43,9 @@ in the netlist and floorplan checks (below).
   swap. Its hold swaps in `a3da160` took clock buffers up to the tree's root
   (596 swaps, hold -41.7 ps, found and stopped in this run); from `93dd74e`
   they take data-path cells only. None qualified, so hold stays at +1.3 ps:
-  the worst hold paths run from register to register with no cell between.
+  the worst hold path, into `u_front.u_rabin.term_1[343]_reg`, holds two RVT
+  XOR cells, which no swap can slow, and its global-route estimate read
+  10.6 ps better than sign-off (W5, `runs/w5_release_rebuild.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,7 +90,8 @@ session, so run W5 builds release 1.0 again from an empty build at `4eccecb`
 (`runs/w5_release_rebuild.rst`). At this commit W5 has signed off the bank
 (`SIGNOFF PASS dde_bank`, 29 checks, every figure equal to W4's record), the
 bank's moved fast model is written (144 tables, -7.7 to -33.9 ps), and the
-top has reached global route with W4's placement and clock tree figures.
+top has reached detailed route with W4's placement, clock tree and global
+route figures.
 
 The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
 earliest, as the RTL does, so it serves one bucket every seven cycles, and
