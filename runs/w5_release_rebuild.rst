@@ -77,7 +77,10 @@ The top
   setup +37.1 ps at SS and hold -0.2 ps at FF, and ``5_1_grt_ports.rpt`` port
   setup +37.1 ps and hold +7.7 ps, all W4's figures, in 5,810 s (W4:
   3,605 s).
-- Detailed route started at 16:03 at 14 threads.
+- Detailed route started at 16:03 at 14 threads. Its first pass left 28,875
+  markers, against 34,886 in W4, so from its first pass the top's detailed
+  route is not W4's, and W5's top will be a layout of its own that needs its
+  own sign-off run.
 
 The top's thin hold at the Rabin terms
 --------------------------------------
@@ -116,8 +119,7 @@ closer. Either changes the top's layout, so neither is tried here.
 Not done in this session
 ------------------------
 
-The top's stages have taken 1.5 to 1.6 times W4's time here, which puts
-its detailed route at about five hours, so the top's final database, its sign-off run and the hand-off views
-with the moved fast models, with the check against flat timing, are not
-reached in this session. Whether W5's top is byte-identical to W4's is not
-known.
+The top's stages have taken 1.5 to 1.6 times W4's time here, which puts its
+detailed route at about five hours, so the top's final database, its
+sign-off run and the hand-off views with the moved fast models, with the
+check against flat timing, are not reached in this session.

@@ -91,7 +91,8 @@ session, so run W5 builds release 1.0 again from an empty build at `4eccecb`
 (`SIGNOFF PASS dde_bank`, 29 checks, every figure equal to W4's record), the
 bank's moved fast model is written (144 tables, -7.7 to -33.9 ps), and the
 top has reached detailed route with W4's placement, clock tree and global
-route figures.
+route figures. Its detailed route differs from W4's from the first pass
+(28,875 markers against 34,886), so W5's top will be a layout of its own.
 
 The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
 earliest, as the RTL does, so it serves one bucket every seven cycles, and
@@ -105,9 +106,10 @@ What is open, each in `signoff/pending` where it is a miss:
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
-- The hand-off views of release 1.0 with the moved fast models, and the
-  check of the top's model against flat timing on them, wait for W5's routed
-  top and its sign-off run.
+- Hand-off views with the moved fast models from a routed top, and the
+  check of the top's model against flat timing on them. They wait for W5's
+  routed top and its own sign-off run, since W4's databases are not on this
+  machine and W5's top differs from W4's.
 - The flow's own fast view of the bank, which the top's layout reads, keeps
   the late arrival at its outputs, since a change there reruns the top's
   layout (*Integration of the Celesta-DDE engine*, Known limits).
