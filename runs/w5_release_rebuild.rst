@@ -114,7 +114,14 @@ repair left them:
 
 To beat +5.7 ps at sign-off, the top's global-route hold repair needs a
 margin of about 17 ps on these paths, or the two clock branches need to be
-closer. Either changes the top's layout, so neither is tried here.
+closer. Trial G1 ran W5's global-route stage from its ``5_cts.odb`` in a
+folder of its own, with the top's hold margin at 20 ps and a second hold pass
+after the second setup pass (a copy of ``flow/route.tcl``, not committed).
+Its hold repair found 7,070 endpoints under the margin, against 3,166 under
+12 ps in W5, and had not ended after 70 minutes, so G1 did not finish in this
+session and gives no slack figures. A margin for the whole top costs that
+repair time. One for the Rabin terms alone, or closer clock branches, is not
+tried.
 
 Not done in this session
 ------------------------
