@@ -338,7 +338,7 @@ These limits follow from the flow itself:
   input of every stage of the top.
 * Release 1.0's hand-off views were written with the late clock-to-output in
   the fast models of both levels. The moved fast models have been written for
-  a routed bank (run W5) but not yet for a routed top.
+  a routed bank (runs W5 and W6) but not yet for a routed top.
 * The SRAM views are typical only and their cells are empty in the GDS.
 * Flat timing of shift mode leaves ``scan_en`` free, because OpenSTA passes no
   clock through an ICG whose SE is held at 1 (*Netlist verification*, section

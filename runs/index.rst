@@ -430,6 +430,31 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 19.8%
      - 66,527
      - ``w5_release_rebuild.rst``
+   * - W6 bank
+     - bank
+     - release 1.0 again on a new machine: sign-off and ``--release`` (PASS,
+       figures equal to W4's record), moved fast model
+     - +9.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 54.5%
+     - 21,208
+     - ``w6_release_rebuild.rst``
+   * - W6 top
+     - top
+     - release 1.0 again on a new machine: global route, W4's figures;
+       detailed route with W4's marker counts so far (not finished in the
+       session)
+     - +37.1
+     - 0
+     - -0.2
+     - 
+     - 
+     - 19.8%
+     - 66,527
+     - ``w6_release_rebuild.rst``
    * - C1
      - both
      - CI steps

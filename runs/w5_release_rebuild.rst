@@ -40,7 +40,8 @@ and ``c6b3b877``), and this record does not find the difference. Every
 figure read is W4's:
 
 - ``reports/5_1_grt.rpt``: setup +25.3 ps at SS, hold +7.4 ps at FF.
-- Detailed route: 3,897, 620, 490, 7 and 0 markers after its passes.
+- Detailed route: 3,897, 620, 490, 7 and 0 markers at 100% of each pass's
+  worker sweep; the router's end-of-pass counts were not read.
 - ``reports/6_final.rpt``: 21,208 cells, 3,227.9 um2, 54.5% of the core less
   the macros, setup +9.5 ps at SS and hold +5.9 ps at FF.
 
@@ -77,10 +78,11 @@ The top
   setup +37.1 ps at SS and hold -0.2 ps at FF, and ``5_1_grt_ports.rpt`` port
   setup +37.1 ps and hold +7.7 ps, all W4's figures, in 5,810 s (W4:
   3,605 s).
-- Detailed route started at 16:03 at 14 threads. Its first pass left 28,875
-  markers, against 34,886 in W4, so from its first pass the top's detailed
-  route is not W4's, and W5's top will be a layout of its own that needs its
-  own sign-off run.
+- Detailed route started at 16:03 at 14 threads. Its first pass read
+  28,875 markers at 100% of its worker sweep. W4's record gives the router's
+  end-of-pass count (``DRT-0199``), 34,886, which this run's log was not read
+  for, so the two figures do not compare. Run W6 read both on its first pass,
+  28,875 and 34,886 (``w6_release_rebuild.rst``).
 
 The top's thin hold at the Rabin terms
 --------------------------------------

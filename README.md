@@ -85,14 +85,18 @@ hold repair counts the bank outputs and `scan_en` as the checks do
 models of both levels each output transition's early arrival at FF, and its
 check against flat timing stops when a fast output arc lies after the flat
 early arrival (*Hand-off views*, section Top timing model). Release 1.0's views
-were written before that. W4's databases are not on the machine of this
-session, so run W5 builds release 1.0 again from an empty build at `4eccecb`
-(`runs/w5_release_rebuild.rst`). At this commit W5 has signed off the bank
-(`SIGNOFF PASS dde_bank`, 29 checks, every figure equal to W4's record), the
-bank's moved fast model is written (144 tables, -7.7 to -33.9 ps), and the
-top has reached detailed route with W4's placement, clock tree and global
-route figures. Its detailed route differs from W4's from the first pass
-(28,875 markers against 34,886), so W5's top will be a layout of its own.
+were written before that, and W4's databases are not on this machine, so
+release 1.0 is built again from an empty build: run W5
+(`runs/w5_release_rebuild.rst`), then, on a new machine, run W6 at `1d20a7a`
+(`runs/w6_release_rebuild.rst`), whose layout stage inputs are W4's. W6 has
+signed off the bank, in a plain run and with `--release` (`SIGNOFF PASS
+dde_bank`, 29 checks, all 17 recorded figures equal to W4's), written the
+bank's moved fast model (144 tables, -7.7 to -33.9 ps), and brought the top
+to detailed route with W4's placement (byte-identical), clock tree and global
+route figures. Its detailed route has given W4's marker count at the end of
+each pass so far (two of its 15 passes at this commit). The top's sign-off, whose `record` check compares
+its figures with W4's, and the top's hand-off with the check against flat
+timing wait for that route.
 
 The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
 earliest, as the RTL does, so it serves one bucket every seven cycles, and
@@ -107,9 +111,9 @@ What is open, each in `signoff/pending` where it is a miss:
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
 - Hand-off views with the moved fast models from a routed top, and the
-  check of the top's model against flat timing on them. They wait for W5's
-  routed top and its own sign-off run, since W4's databases are not on this
-  machine and W5's top differs from W4's.
+  check of the top's model against flat timing on them. They wait for W6's
+  routed top (about four hours of detailed route on this machine) and its
+  sign-off run, since W4's databases are not on this machine.
 - The flow's own fast view of the bank, which the top's layout reads, keeps
   the late arrival at its outputs, since a change there reruns the top's
   layout (*Integration of the Celesta-DDE engine*, Known limits).
