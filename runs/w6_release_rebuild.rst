@@ -112,12 +112,40 @@ the pass's elapsed time (``DRT-0267``):
      - 11,409
      - 11,409
      - 41 min 25 s
+   * - 3
+     - 11,382
+     - 11,382
+     - 32 min 10 s
+   * - 4
+     - 1,694
+     - 1,694
+     - 33 min 9 s
+   * - 5
+     - 537
+     - 537
+     - 17 min 17 s
+   * - 6
+     - 306
+     - 306
+     - 11 min 40 s
+   * - 7
+     - 171
+     - 171
+     - 10 min 27 s
+   * - 8
+     - 106
+     - 106
+     - 9 min 56 s
+   * - 9
+     - 89
+     - 89
+     - 11 min 58 s
 
 Not reached at this commit
 --------------------------
 
-The top's detailed route, started at 23:58:08, needs about four hours at
-this machine's pace (the top's clock tree and global route took 1.5 and 1.6
+The top's detailed route, started at 23:58:08, needs about four and a half hours
+at this machine's pace (the top's clock tree and global route took 1.5 and 1.6
 times W4's time). The top's marker repair, ECO and final database, its
 sign-off run, whose ``record`` check compares its figures with W4's, and the
 top's hand-off views with the moved fast model and the check against flat

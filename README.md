@@ -94,7 +94,7 @@ dde_bank`, 29 checks, all 17 recorded figures equal to W4's), written the
 bank's moved fast model (144 tables, -7.7 to -33.9 ps), and brought the top
 to detailed route with W4's placement (byte-identical), clock tree and global
 route figures. Its detailed route has given W4's marker count at the end of
-each pass so far (two of its 15 passes at this commit). The top's sign-off, whose `record` check compares
+each pass so far (nine of its 15 passes at this commit). The top's sign-off, whose `record` check compares
 its figures with W4's, and the top's hand-off with the check against flat
 timing wait for that route.
 
@@ -112,7 +112,7 @@ What is open, each in `signoff/pending` where it is a miss:
   to beat.
 - Hand-off views with the moved fast models from a routed top, and the
   check of the top's model against flat timing on them. They wait for W6's
-  routed top (about four hours of detailed route on this machine) and its
+  routed top (about four and a half hours of detailed route on this machine) and its
   sign-off run, since W4's databases are not on this machine.
 - The flow's own fast view of the bank, which the top's layout reads, keeps
   the late arrival at its outputs, since a change there reruns the top's
