@@ -265,9 +265,16 @@ Ingress stops when ``match_ready`` is held low long enough to fill the reorder
 buffer. It also stops, with ``match_ready`` high, while the reorder buffer
 fills behind an anchor that waits in its bank. After data with a 16-byte
 period a bank can hold ``QUEUE_DEPTH`` requests to one bucket, served seven
-cycles apart, so such a stop lasts up to about 7 x ``QUEUE_DEPTH`` cycles
-(168). The rate of 16 bytes a cycle is for anchors spread evenly over the
-banks.
+cycles apart. When the data that follows sends no more anchors to that
+bucket, the stop ends within about 7 x ``QUEUE_DEPTH`` cycles (168). Data
+that stays mostly periodic sets no such bound. Each reorder slot that the hot
+bank frees is taken again by the next anchor to its bucket, which by then
+finds a credit, and the few anchors to other banks keep the reorder buffer
+full. Ingress then advances only as fast as the hot bucket is served, one
+anchor to it every seven cycles, for as long as such data lasts, and
+``s_axis_tready`` rises only for short moments. No anchor is dropped for
+this, since issue waits while the reorder buffer is full. The rate of 16
+bytes a cycle is for anchors spread evenly over the banks.
 
 Each miss becomes one flit for the DRAM-resident index. Flits climb the spine
 to a 16-entry FIFO and the credit counter at the north edge. A miss that finds
