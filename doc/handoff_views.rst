@@ -62,10 +62,16 @@ clock-to-output, at every corner. The slow and typical models keep it. In the
 fast models of both levels each output's ``cell_rise`` and ``cell_fall``
 tables are moved so that their value at 0 fF is the early arrival of that
 transition at FF with the SDC's derates, and they keep their slope with load
-(``flow/early_outputs.tcl``). The arrivals are taken in a session with the
-routed level, sign-off's FF extraction and the level's functional SDC, read as
-for the model. The step stops if an output has no early path. The top's fast
-model is written over the bank's moved one. The flow's own fast view of the
+(``flow/early_outputs.tcl``). The step stops if an output has no early path.
+The bank's arrivals are taken in a session with the routed bank, sign-off's FF
+extraction and ``dde_bank.func.sdc``, read as for the model. The top's are
+taken from flat timing (``flow/handoff/fast_outputs.tcl``): both signed-off
+netlists linked flat, sign-off's FF extraction of each level, the bank's once
+for each instance, and ``dde_top.func.sdc`` read as for the model, without
+port drivers and with ``scan_en`` free, so the earliest path of either mode
+counts. Taken in the model's own session, through the banks' moved fast
+models, the arrivals at the outputs that a bank drives lay up to 11.1 ps after
+flat timing (run W6; section Check against flat timing). The flow's own fast view of the
 bank, ``views/dde_bank_fast.lib``, which the top's layout read, keeps the late
 arrival.
 
@@ -92,20 +98,28 @@ mode only, since ``func`` holds it by case analysis. The step stops, and leaves
 its table in the work folder, when a clock-to-output arc of the fast model lies
 after the flat early arrival of its output, with the SDC or nominal.
 
-The top of run W4 with its bank views gave these differences, flat less
-model, over 23 input and 16 output figures in each column (run W2 with W1's
-views in brackets). Both runs wrote the fast model with the late
-clock-to-output, so their FF output rows are those that the step now stops on;
-no run has yet written the moved model of a routed top.
+The top of run W6, the routed databases of release 1.0 built again, gave
+these differences, flat less model, over 23 input and 16 output figures in
+each column, with the extraction of ``signoff run --only parasitics`` on the
+same databases (``runs/w6_release_rebuild.rst``):
 
 =========================  ==========================================  ======================================
 Arc                        With the SDC (ps)                           Nominal (ps)
 =========================  ==========================================  ======================================
-Input setup, SS            -4,737.9 to +258.3 (-4,740.1 to +254.3)     -4,801.9 to 0.0 (-4,806.1 to 0.0)
-Input hold, FF             -34.4 to +37.8 (-34.4 to +36.3)             -73.8 to 0.0 (-74.5 to 0.0)
-Clock-to-output, SS        +16.6 to +59.4 (+22.3 to +58.8)             -8.0 to +3.7 (-4.4 to +3.5)
-Clock-to-output, FF        -159.0 to -37.4 (-159.7 to -37.9)           -135.6 to -15.2 (-136.1 to -15.1)
+Input setup, SS            -4,737.9 to +258.3                          -4,801.9 to 0.0
+Input hold, FF             -34.4 to +37.8                              -73.8 to 0.0
+Clock-to-output, SS        +16.6 to +59.4                              -8.0 to +3.7
+Clock-to-output, FF        -0.0 to +0.0                                +14.7 to +32.2
 =========================  ==========================================  ======================================
+
+The fast outputs equal the flat early arrival with the SDC, as they are
+taken from it, and lie 14.7 to 32.2 ps before the nominal one. The bank's
+handed-off fast model is the bank alone: read at the top in place of the
+bank's netlist, it put the outputs driven by the ring nodes of ``u_bank1``
+and ``u_bank7`` (``ring_out_frame``, ``scan_out[157]``) 7.7 and 11.1 ps after
+flat timing in run W6, while the bank-driven ``scan_out[38]`` lay 5.7 ps
+before it. The cause is not traced. A hold analysis that reads the bank's
+model in a top netlist should allow for it, or read the bank's netlist.
 
 Where the first registers are the top's own, the input constraints agree in
 nominal to 0.1 ps, and the clock-to-output at SS of the top's own last

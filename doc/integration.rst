@@ -276,9 +276,10 @@ clock arrival at the bank's registers at that corner, from which the top
 places each pair's bank clock buffer (*Clock structure*, section Banks). A new
 bank view therefore needs a new top clock tree. These views give every output
 its late arrival, at FF too. The fast models handed off for both levels give
-each output transition its early arrival at FF instead, so that a hold
-analysis with them never sees an output change later than the layout does
-(*Hand-off views*, section Top timing model). The port budgets have been measured
+each output transition its early arrival at FF instead, the top's taken from
+flat timing of both levels, so that a hold analysis with the top's model
+never sees an output change later than the layout does (*Hand-off views*,
+section Top timing model). The port budgets have been measured
 in the eight placed contexts of the routed top of run W4: every hold figure
 is met, and one functional-mode setup figure misses (*Port budgets of the
 bank partition*, section Check against the placed contexts).
@@ -336,9 +337,11 @@ These limits follow from the flow itself:
   too late. Flat timing and sign-off, which read the netlists, judge hold
   across the bank's edge. Moving that view to the early arrival changes an
   input of every stage of the top.
-* Release 1.0's hand-off views were written with the late clock-to-output in
-  the fast models of both levels. The moved fast models have been written for
-  a routed bank (runs W5 and W6) but not yet for a routed top.
+* The bank's handed-off fast model, read in place of the bank's netlist in
+  the top, put the outputs of two ring nodes 7.7 and 11.1 ps after flat
+  timing (run W6; *Hand-off views*, section Check against flat timing). The
+  cause is not traced. The top's fast model does not depend on it, since its
+  outputs are taken from flat timing.
 * The SRAM views are typical only and their cells are empty in the GDS.
 * Flat timing of shift mode leaves ``scan_en`` free, because OpenSTA passes no
   clock through an ICG whose SE is held at 1 (*Netlist verification*, section

@@ -87,13 +87,11 @@ set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc $::env(SDC)
 
+# The fast model's clock-to-output arcs are moved to the flat early arrival in a session
+# of their own (fast_outputs.tcl), so this one writes the late arrival at FF.
 if {$corner ne "fast"} {
   write_timing_model -library_name dde_top_$corner -cell_name dde_top $out_dir/dde_top_$corner.lib
 } else {
   write_timing_model -library_name dde_top_$corner -cell_name dde_top $out_dir/dde_top_$corner.late
-  source [file join [file dirname [info script]] .. early_outputs.tcl]
-  if {[catch {early_output_arcs $out_dir/dde_top_$corner.late $out_dir/dde_top_$corner.lib} message]} {
-    stop $message
-  }
 }
 puts "timing model dde_top $corner written from $::env(TOP_DB) and $spef"

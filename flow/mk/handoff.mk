@@ -112,13 +112,21 @@ $(HANDOFF)/dde_top/timing_model.inputs: FORCE | $(HANDOFF)/dde_bank/copies.stamp
 	@sh flow/util/inputs_sum.sh $@ $(BUILD)/dde_top/6_final.odb $(BUILD)/dde_top/6_final.v $(HANDOFF_BANK_OWN_VIEWS) \
 	  $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_SIGNOFF)/dde_top/parasitics/$(tag).spef) \
 	  $(wildcard $(SDC_DIR)/dde_top.*.sdc) flow/handoff/timing_model.tcl flow/handoff/model_check.py \
-	  flow/early_outputs.tcl
+	  flow/early_outputs.tcl flow/handoff/fast_outputs.tcl \
+	  $(foreach level,dde_top dde_bank,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v $(HANDOFF_SIGNOFF)/$(level)/parasitics/FF.spef)
 $(HANDOFF_TOP_LIBS) &: $(HANDOFF)/dde_top/timing_model.inputs
 	$(call handoff_step,timing models of dde_top,mkdir -p $(HANDOFF)/dde_top/work; rm -f $(HANDOFF_TOP_LIBS); \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_openroad,timing_model_$(corner),CORNER=$(corner) \
 	    BANK_VIEWS=$(HANDOFF)/dde_bank \
 	    TOP_SPEF=$(HANDOFF_SIGNOFF)/dde_top/parasitics/$(HANDOFF_TAG_$(corner)).spef \
 	    SDC=$(SDC_DIR)/dde_top.func.sdc,flow/handoff/timing_model.tcl);) \
+	  env MODEL_IN=$(HANDOFF)/dde_top/work/dde_top_fast.late MODEL_OUT=$(HANDOFF)/dde_top/work/dde_top_fast.lib \
+	    FLAT_TOP_NETLIST=$(HANDOFF_SIGNOFF)/dde_top/layout/final.v FLAT_BANK_NETLIST=$(HANDOFF_SIGNOFF)/dde_bank/layout/final.v \
+	    FLAT_TOP_SPEF=$(HANDOFF_SIGNOFF)/dde_top/parasitics/FF.spef FLAT_BANK_SPEF=$(HANDOFF_SIGNOFF)/dde_bank/parasitics/FF.spef \
+	    SDC=$(SDC_DIR)/dde_top.func.sdc timeout 1800 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    flow/handoff/fast_outputs.tcl > $(HANDOFF)/logs/fast_outputs.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/fast_outputs.log; echo "fast_outputs failed: log in $(HANDOFF)/logs/fast_outputs.log"; exit 1; }; \
+	  grep -h "^early outputs" $(HANDOFF)/logs/fast_outputs.log; \
 	  python3 flow/handoff/model_check.py --netlist $(BUILD)/dde_top/6_final.v \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dde_top/work/dde_top_$(corner).lib); \
 	  cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dde_top/work/dde_top_$(corner).lib) $(HANDOFF)/dde_top/)
