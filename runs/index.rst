@@ -444,14 +444,14 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``w6_release_rebuild.rst``
    * - W6 top
      - top
-     - release 1.0 again on a new machine: global route, W4's figures;
-       detailed route with W4's marker counts so far (not finished in the
-       session)
-     - +37.1
+     - release 1.0 again on a new machine: final database with W4's
+       figures and marker counts; hand-off with the fast outputs from flat
+       timing (check passes; release 1.0's model fails it)
+     - +24.9
      - 0
-     - -0.2
-     - 
-     - 
+     - +1.5
+     - 0
+     - 2, 0 after repair
      - 19.8%
      - 66,527
      - ``w6_release_rebuild.rst``

@@ -16,10 +16,10 @@ placed databases below show it. The thread counts are W4's:
 
    * - Part
      - Command
-     - Time (UTC, 2026-12-26 and 27)
+     - Time (UTC)
    * - A
      - ``make THREADS=8 views`` beside ``make THREADS=14 synth-dde_top``
-     - 20:25:33 to 21:10:43
+     - 2026-12-26, 20:25:33 to 21:10:43
    * - B
      - ``make SIGNOFF_CORES=1 signoff-dde_bank`` beside ``make THREADS=14
        build/dde_top/6_final.gds``
@@ -29,6 +29,12 @@ placed databases below show it. The thread counts are W4's:
        HANDOFF_THREADS=4 handoff-dde_bank`` at ``1d20a7a`` and at ``4eccecb``
        (a hand-off folder of its own), beside part B's top
      - 22:22 to 22:35:15
+   * - D
+     - ``make THREADS=14 build/dde_top/6_final.gds`` again, in the next
+       session on the same machine and build: the session of parts A to C
+       ended during the top's detailed route (pass 11), and the stage began
+       again from part B's ``5_1_grt.odb``
+     - 2026-12-27, from 04:35:39
 
 The bank
 --------
@@ -94,8 +100,12 @@ The top
   the sweep with W4's 34,886 from ``DRT-0199`` and wrongly read a layout that
   differs from W4's; the two are one pass read at two points.
 
-Markers at the end of each pass so far (``DRT-0199``), against W4's, with
-the pass's elapsed time (``DRT-0267``):
+Part B's detailed route began at 23:58:08 and gave W4's count at the end of
+each of its first ten passes (34,886 down to 81); the session ended in pass
+11. Part D ran the stage again from the same ``5_1_grt.odb``, at 14 threads,
+from 04:35:40 to 09:04: 16,152 s, peak 26.5 GB (W4: 11,469 s, 26.8 GB). Its
+markers at the end of each pass (``DRT-0199``), against W4's, with the pass's
+elapsed time (``DRT-0267``):
 
 .. list-table::
    :header-rows: 1
@@ -107,46 +117,144 @@ the pass's elapsed time (``DRT-0267``):
    * - 1
      - 34,886
      - 34,886
-     - 29 min 28 s
+     - 30 min 15 s
    * - 2
      - 11,409
      - 11,409
-     - 41 min 25 s
+     - 44 min 0 s
    * - 3
      - 11,382
      - 11,382
-     - 32 min 10 s
+     - 35 min 51 s
    * - 4
      - 1,694
      - 1,694
-     - 33 min 9 s
+     - 31 min 54 s
    * - 5
      - 537
      - 537
-     - 17 min 17 s
+     - 15 min 19 s
    * - 6
      - 306
      - 306
-     - 11 min 40 s
+     - 9 min 22 s
    * - 7
      - 171
      - 171
-     - 10 min 27 s
+     - 8 min 18 s
    * - 8
      - 106
      - 106
-     - 9 min 56 s
+     - 7 min 42 s
    * - 9
      - 89
      - 89
-     - 11 min 58 s
+     - 10 min 11 s
+   * - 10
+     - 81
+     - 81
+     - 17 min 53 s
+   * - 11
+     - 66
+     - 66
+     - 27 min 20 s
+   * - 12
+     - 51
+     - 51
+     - 11 min 32 s
+   * - 13
+     - 22
+     - 22
+     - 9 min 43 s
+   * - 14
+     - 3
+     - 3
+     - 4 min 41 s
+   * - 15
+     - 2
+     - 2
+     - 0 min 38 s
+   * - 16 (guide tiles)
+     - 2
+     - 2
+     - 0 min 0 s
+
+Marker repair, ECO and final database
+-------------------------------------
+
+All figures are W4's:
+
+- ``reports/5_2_fix.rpt``: the same two markers on M3 at x = 174.9 um, each
+  between a signal wire and a VSS grid stack; the stage took both stacks off,
+  the router's check read 1 marker before and 0 after in each window, and 0
+  router violations were left, in 44 s (W4: 29 s).
+- ``reports/5_3_eco.rpt``: setup +32.9 ps at SS and hold +1.5 ps at FF on
+  the extracted wires before any change; the same 13 port clock swaps, no
+  pin over the slew limit, 66 endpoints under the 5 ps hold margin, and no
+  setup or hold change.
+- ``reports/6_final.rpt``: 66,527 cells, 9,926.2 um2, 19.8% of the core less
+  the banks, setup +24.9 ps at SS and hold +1.5 ps at FF (184 s).
+  ``6_final_ports.rpt``: port setup +32.5 ps at ``dix_data[43]``, port hold
+  +8.3 ps. ``6_clock.rpt``: 11,357 ``clk`` registers at a mean of 611.7 ps
+  at SS, port registers from -34.8 to +37.4 ps of the mean.
+- The final GDS was written at 09:12:53. SHA-256 at the head:
+  ``5_2_route.odb`` ``26ca0cdc``, ``6_final.odb`` ``9a6a6e5a``,
+  ``6_final.gds`` ``372c86d4``. W4's top databases were not hashed, so
+  sameness with W4 rests on the figures above and on the sign-off's
+  ``record`` check.
+
+The top's hand-off views
+------------------------
+
+Part E began when the final GDS was written (09:13:10): the top's sign-off
+run on eight cores, and beside it ``signoff run signoff/dde_top.toml --only
+parasitics --out build/signoff_only/dde_top -j 2`` (SIGNOFF PARTIAL, the
+extraction alone, 678 s, 09:24:30). On the bank, such a run's SPEF had
+matched the whole sign-off run's but for its date line. From that
+extraction and part C's bank extraction, three hand-offs of the top, each
+into a folder of its own, two threads each, and the check against flat
+timing of ``flow/handoff/liberty_vs_flat.py`` at ``1d20a7a``, which stops
+when a fast output arc lies after the flat early arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off step
+     - Fast outputs, flat less model at FF, with the SDC (nominal)
+     - Check
+   * - Commit ``4eccecb`` (release 1.0's), its own folder; the check run on
+       its ``dde_top`` folder by hand, as ``handoff.mk`` runs it
+     - -159.0 to -37.4 ps (-135.6 to -15.2), W4's figures
+     - **FAIL**, all 16 arcs, from ``s_axis_tready`` (603.6 ps against 444.6)
+       to ``scan_out[38]``; 09:41:44
+   * - Commit ``1d20a7a``: the arrivals taken in the model's own session,
+       through the banks' moved fast models
+     - -11.1 to +5.7 ps (+3.6 to +37.9)
+     - **FAIL**, 4 arcs: ``ring_out_frame`` 412.9 ps against 405.3 and
+       ``scan_out[157]`` 290.1 against 279.0, in both modes; 09:35:32
+   * - ``1d20a7a`` with ``flow/handoff/fast_outputs.tcl``: the arrivals taken
+       from flat timing of both netlists with sign-off's FF extraction of each
+       level
+     - -0.0 to +0.0 ps (+14.7 to +32.2)
+     - **pass**; 09:50:21
+
+The two outputs that the second step put late are driven by the ring nodes of
+``u_bank1`` and ``u_bank7``, through the bank's moved fast model, which is
+byte-identical in all three hand-offs of ``1d20a7a`` (144 tables moved,
+-7.7 to -33.9 ps). This record does not find why that model, read at the top,
+gives them later than flat timing does; the bank-driven ``scan_out[38]`` lay
+5.7 ps before flat. The third step moved 660 of 660 tables of the top's
+fast model, by -23.3 ps (``scan_out[127]`` fall) to -159.0 ps
+(``s_axis_tready`` rise). Its timing models took 396 s (245 s for the
+second step), and the check 364 s. The input and slow-corner rows are the
+same in all three and equal W4's: input setup -4,737.9 to +258.3 ps, input
+hold -34.4 to +37.8 ps, clock-to-output at SS +16.6 to +59.4 ps.
 
 Not reached at this commit
 --------------------------
 
-The top's detailed route, started at 23:58:08, needs about four and a half hours
-at this machine's pace (the top's clock tree and global route took 1.5 and 1.6
-times W4's time). The top's marker repair, ECO and final database, its
-sign-off run, whose ``record`` check compares its figures with W4's, and the
-top's hand-off views with the moved fast model and the check against flat
-timing follow it, and are not reached at this commit.
+The top's sign-off run, ``make THREADS=14 SIGNOFF_CORES=8 signoff-dde_top``,
+whose ``record`` check compares its figures with W4's, began at 09:13:10
+and had not ended at this commit. ``make handoff`` from its extraction, the
+routed netlist checks (``make verify-routed``) and the top's ``--release``
+run follow it.

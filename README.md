@@ -73,30 +73,29 @@ protocol models, the full RTL, the self-checking testbenches of the top and
 the bank, constraints for both modes at both levels, synthesis, and both
 levels on the freeze outline from RTL to GDS in one whole run from an empty
 build, each signed off with `--record` and with `--release` (W4), and the
-hand-off views built from W4's databases, whose fast models give each output
-its late arrival. The
+hand-off views, whose fast models give each output its early arrival at FF,
+written from W6's rebuild of the release databases. The
 top's setup margin, +24.9 ps, is above the +5.3 ps of run W2, and its IR
 drop is 1.34% against 2% (T7: 1.99%). Flat timing now passes in both modes
 in all eight contexts, and every port hold budget is met, since the top's
 hold repair counts the bank outputs and `scan_en` as the checks do
 (`top_hold_targets`, commit `2ddfc1a`).
 
-**Hand-off views.** From commit `ced2740` the hand-off step gives the fast
-models of both levels each output transition's early arrival at FF, and its
-check against flat timing stops when a fast output arc lies after the flat
-early arrival (*Hand-off views*, section Top timing model). Release 1.0's views
-were written before that, and W4's databases are not on this machine, so
-release 1.0 is built again from an empty build: run W5
-(`runs/w5_release_rebuild.rst`), then, on a new machine, run W6 at `1d20a7a`
-(`runs/w6_release_rebuild.rst`), whose layout stage inputs are W4's. W6 has
-signed off the bank, in a plain run and with `--release` (`SIGNOFF PASS
-dde_bank`, 29 checks, all 17 recorded figures equal to W4's), written the
-bank's moved fast model (144 tables, -7.7 to -33.9 ps), and brought the top
-to detailed route with W4's placement (byte-identical), clock tree and global
-route figures. Its detailed route has given W4's marker count at the end of
-each pass so far (nine of its 15 passes at this commit). The top's sign-off, whose `record` check compares
-its figures with W4's, and the top's hand-off with the check against flat
-timing wait for that route.
+**Hand-off views.** The hand-off step gives the fast models of both levels
+each output transition's early arrival at FF; the top's are taken from flat
+timing of both netlists with sign-off's FF extraction of each level
+(`flow/handoff/fast_outputs.tcl`), and the check against flat timing stops
+when a fast output arc lies after the flat early arrival (*Hand-off views*,
+section Top timing model). Run W6 (`runs/w6_release_rebuild.rst`) built
+release 1.0 again from an empty build at `1d20a7a`, with W4's stage inputs:
+the bank signed off with all 17 recorded figures equal to W4's, and the top's
+placement, clock tree, global route, detailed route (marker count after each
+of its 15 passes), ECO and final database gave W4's figures. On W6's top, with
+the extraction of `signoff run --only parasitics`, the top's fast outputs
+pass the check (flat less model -0.0 to +0.0 ps with the SDC, +14.7 to
++32.2 ps nominal), and release 1.0's fast model fails it at all 16 sampled
+outputs (-159.0 to -37.4 ps). The top's own sign-off run on W6 and `make
+handoff` from its extraction had not ended at this commit.
 
 The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
 earliest, as the RTL does, so it serves one bucket every seven cycles, and
@@ -110,10 +109,13 @@ What is open, each in `signoff/pending` where it is a miss:
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
-- Hand-off views with the moved fast models from a routed top, and the
-  check of the top's model against flat timing on them. They wait for W6's
-  routed top (about four and a half hours of detailed route on this machine) and its
-  sign-off run, since W4's databases are not on this machine.
+- W6's top sign-off run, and `make handoff` from its extraction; until they
+  end, the top's hand-off figures come from the extraction of `signoff run
+  --only parasitics` on the same databases.
+- The bank's handed-off fast model, read in place of the bank's netlist in
+  the top, put two ring-node outputs 7.7 and 11.1 ps after flat timing (W6);
+  the cause is not traced. The top's fast model is taken from flat timing and
+  does not depend on it.
 - The flow's own fast view of the bank, which the top's layout reads, keeps
   the late arrival at its outputs, since a change there reruns the top's
   layout (*Integration of the Celesta-DDE engine*, Known limits).
