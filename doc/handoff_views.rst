@@ -100,8 +100,8 @@ after the flat early arrival of its output, with the SDC or nominal.
 
 The top of run W6, the routed databases of release 1.0 built again, gave
 these differences, flat less model, over 23 input and 16 output figures in
-each column, with the extraction of ``signoff run --only parasitics`` on the
-same databases (``runs/w6_release_rebuild.rst``):
+each column, from ``make handoff`` after the top's sign-off run
+(``runs/w6_release_rebuild.rst``):
 
 =========================  ==========================================  ======================================
 Arc                        With the SDC (ps)                           Nominal (ps)
@@ -137,6 +137,11 @@ netlists.
 
 Run times
 ~~~~~~~~~
+
+On the build of run W6, with four threads, ``make handoff-dde_bank
+handoff-dde_top`` took 8 min 37 s, with the bank's part up to date: 13 s for the top's copies and GDS check, 17 s for its
+abstract, 315 s for its three timing models with the flat fast outputs and
+168 s for the check against flat timing.
 
 On the build of the whole run W4, with four threads, ``make handoff`` took
 5 min 14 s: 12 s for the top's copies and GDS check, 17 s for its abstract,

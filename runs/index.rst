@@ -444,9 +444,9 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``w6_release_rebuild.rst``
    * - W6 top
      - top
-     - release 1.0 again on a new machine: final database with W4's
-       figures and marker counts; hand-off with the fast outputs from flat
-       timing (check passes; release 1.0's model fails it)
+     - release 1.0 again on a new machine: sign-off (PASS, figures equal to
+       W4's record); hand-off with the fast outputs from flat timing (check
+       passes; release 1.0's model fails it)
      - +24.9
      - 0
      - +1.5

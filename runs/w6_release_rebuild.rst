@@ -34,7 +34,13 @@ placed databases below show it. The thread counts are W4's:
        session on the same machine and build: the session of parts A to C
        ended during the top's detailed route (pass 11), and the stage began
        again from part B's ``5_1_grt.odb``
-     - 2026-12-27, from 04:35:39
+     - 2026-12-27, 04:35:39 to 09:12:53
+   * - E
+     - ``make THREADS=14 SIGNOFF_CORES=8 signoff-dde_top``, then ``make
+       HANDOFF_THREADS=4 handoff-dde_bank handoff-dde_top``; beside them the
+       top's extraction alone and three hand-offs from it (section The top's
+       hand-off views)
+     - 2026-12-27, 09:13:10 to 10:13:09
 
 The bank
 --------
@@ -250,11 +256,37 @@ second step), and the check 364 s. The input and slow-corner rows are the
 same in all three and equal W4's: input setup -4,737.9 to +258.3 ps, input
 hold -34.4 to +37.8 ps, clock-to-output at SS +16.6 to +59.4 ps.
 
+Sign-off of the top
+-------------------
+
+``make THREADS=14 SIGNOFF_CORES=8 signoff-dde_top`` (no ``--record``), from
+09:13:10 to 10:04:32 (51 min 22 s on eight cores, beside the hand-offs above
+and a CI trial), ended::
+
+    PASS  drc          3 of 3 items passed, 2819 s
+    PASS  routing      6 of 6 items passed, 3059 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compared the run's figures with W4's in ``runs/signoff.csv`` and
+found all 17 equal: setup +24.858 ps, hold +1.299 ps, 201.8 mW, 664,800 um of
+wire, 9,755.5 um2 of cells, 49,390 timed endpoints among them. So the top of
+W6 is release 1.0's top by every figure that sign-off records.
+
+``make HANDOFF_THREADS=4 handoff-dde_bank handoff-dde_top`` at ``1d20a7a``
+with ``flow/handoff/fast_outputs.tcl``, from this run's extraction, then
+wrote ``build/handoff/`` (10:04:32 to 10:13:09; the bank's part was up to
+date from part C): the top's copies and GDS check 13 s, abstract 17 s, three
+timing models with the flat fast outputs 315 s, check against flat timing
+168 s. Its three SPEFs equal those of the ``--only parasitics`` run but for
+the date line, and its three timing models, its abstract and its
+``liberty_vs_flat.txt`` are byte-identical to those of the third hand-off
+above (check passes, fast outputs -0.0 to +0.0 ps with the SDC, +14.7 to
++32.2 ps nominal).
+
 Not reached at this commit
 --------------------------
 
-The top's sign-off run, ``make THREADS=14 SIGNOFF_CORES=8 signoff-dde_top``,
-whose ``record`` check compares its figures with W4's, began at 09:13:10
-and had not ended at this commit. ``make handoff`` from its extraction, the
-routed netlist checks (``make verify-routed``) and the top's ``--release``
-run follow it.
+``make verify-routed`` (the routed netlist checks and flat timing) and
+``signoff run signoff/dde_top.toml --release -j 6`` began at 10:13:09 on the
+same databases and had not ended at this commit.

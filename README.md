@@ -87,15 +87,14 @@ timing of both netlists with sign-off's FF extraction of each level
 (`flow/handoff/fast_outputs.tcl`), and the check against flat timing stops
 when a fast output arc lies after the flat early arrival (*Hand-off views*,
 section Top timing model). Run W6 (`runs/w6_release_rebuild.rst`) built
-release 1.0 again from an empty build at `1d20a7a`, with W4's stage inputs:
-the bank signed off with all 17 recorded figures equal to W4's, and the top's
-placement, clock tree, global route, detailed route (marker count after each
-of its 15 passes), ECO and final database gave W4's figures. On W6's top, with
-the extraction of `signoff run --only parasitics`, the top's fast outputs
-pass the check (flat less model -0.0 to +0.0 ps with the SDC, +14.7 to
-+32.2 ps nominal), and release 1.0's fast model fails it at all 16 sampled
-outputs (-159.0 to -37.4 ps). The top's own sign-off run on W6 and `make
-handoff` from its extraction had not ended at this commit.
+release 1.0 again from an empty build at `1d20a7a`, with W4's stage inputs,
+and both levels signed off again: `SIGNOFF PASS dde_bank` (29 checks) and
+`SIGNOFF PASS dde_top` (30 checks), each with all 17 figures of its `record`
+check equal to W4's. `make handoff` of commit `3729a41` on W6's build, with
+the fast outputs taken from flat timing, wrote the views of both levels: the top's fast
+outputs pass the check (flat less model -0.0 to +0.0 ps with the SDC, +14.7
+to +32.2 ps nominal), and release 1.0's fast model fails the same check at
+all 16 sampled outputs (-159.0 to -37.4 ps).
 
 The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
 earliest, as the RTL does, so it serves one bucket every seven cycles, and
@@ -109,9 +108,6 @@ What is open, each in `signoff/pending` where it is a miss:
 - `bank_utilization`: 54.5% against 55.0% to 57.0% on the frozen outline.
 - The top's hold margin, +1.3 ps, is below the +5.7 ps that the closure aims
   to beat.
-- W6's top sign-off run, and `make handoff` from its extraction; until they
-  end, the top's hand-off figures come from the extraction of `signoff run
-  --only parasitics` on the same databases.
 - The bank's handed-off fast model, read in place of the bank's netlist in
   the top, put two ring-node outputs 7.7 and 11.1 ps after flat timing (W6);
   the cause is not traced. The top's fast model is taken from flat timing and
@@ -132,7 +128,9 @@ only documents, records and the project rows of `signoff/pending`.
   checks, 19 min 18 s).
 - `make handoff` on W4's build wrote the views of both levels under
   `build/handoff/` (*Hand-off views*; *Integration of the Celesta-DDE
-  engine*), with the late clock-to-output in the fast models.
+  engine*), with the late clock-to-output in the fast models. They are
+  replaced by the views that `make handoff` of `3729a41` wrote from W6's
+  rebuild of the same databases, whose fast models give the early arrival.
 - Closed: both levels signed off, flat timing in both modes in all eight
   contexts, every port hold budget.
 - Open, not signed off: `port_budgets` (bank 0's `scan_out[14]` in
