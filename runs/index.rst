@@ -444,8 +444,8 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - ``w6_release_rebuild.rst``
    * - W6 top
      - top
-     - release 1.0 again on a new machine: sign-off (PASS, figures equal to
-       W4's record); hand-off with the fast outputs from flat timing (check
+     - release 1.0 again on a new machine: sign-off and ``--release``
+       (PASS, figures equal to W4's record); hand-off with the fast outputs from flat timing (check
        passes; release 1.0's model fails it)
      - +24.9
      - 0

@@ -284,9 +284,25 @@ the date line, and its three timing models, its abstract and its
 above (check passes, fast outputs -0.0 to +0.0 ps with the SDC, +14.7 to
 +32.2 ps nominal).
 
-Not reached at this commit
---------------------------
+Routed netlist checks and the release run
+-----------------------------------------
 
-``make verify-routed`` (the routed netlist checks and flat timing) and
-``signoff run signoff/dde_top.toml --release -j 6`` began at 10:13:09 on the
-same databases and had not ended at this commit.
+From 10:13:09, on the same databases:
+
+- ``make verify-routed`` (to 10:47:28) ended ``5 passed, 1 failed``, as in
+  W4. Latency, four-state, SLVT share, scan shift (158 top chains, the
+  longest 307 flops) and flat timing pass. ``verify-budgets`` fails on the
+  listed miss ``port_budgets``: functional-mode ``scan_out[14]`` of bank 0
+  at 478.94 ps against its 470 ps budget, W4's figure. ``make
+  handoff-flat-timing``: the worst of the top and the eight contexts is W4's,
+  functional setup +24.05 ps at the top and +18.03 ps in each bank, hold
+  +1.30 ps at the top and +5.89 ps in each bank, shift setup +146.09 ps at
+  the top and +369.4 ps in the banks.
+- ``signoff run signoff/dde_top.toml --release --out
+  build/signoff_release/dde_top -j 6`` (to 11:15:15, 62 min 6 s) ended
+  ``SIGNOFF PASS dde_top: 30 passed``, with ``record`` 17 of 17 equal to
+  W4's (``drc`` 3,710 s, ``routing`` 3,421 s).
+
+With the bank's release run of part C, both levels of W6 pass ``signoff run
+--release`` at ``1d20a7a``, as release 1.0 did at ``ec7bf28`` on W4's
+databases.

@@ -125,7 +125,10 @@ only documents, records and the project rows of `signoff/pending`.
 
 - `signoff run --release` at commit `ec7bf28` on W4's databases: `SIGNOFF
   PASS dde_top` (30 checks, 36 min 49 s) and `SIGNOFF PASS dde_bank` (29
-  checks, 19 min 18 s).
+  checks, 19 min 18 s). On W6's rebuild of the same databases, at
+  `1d20a7a`: `SIGNOFF PASS dde_top` (30 checks, 62 min on 6 cores) and
+  `SIGNOFF PASS dde_bank` (29 checks, 12 min 15 s on 6 cores), each with
+  all 17 recorded figures equal to W4's.
 - `make handoff` on W4's build wrote the views of both levels under
   `build/handoff/` (*Hand-off views*; *Integration of the Celesta-DDE
   engine*), with the late clock-to-output in the fast models. They are
