@@ -15,8 +15,8 @@ Running
 
 ``run.sh`` needs ``rumur`` (Debian package ``rumur``) and a C compiler. It
 generates each verifier with four threads and stuck-state detection, compiles
-it with ``cc -O3 -mcx16 -pthread`` and runs it for at most 300 s. It prints ``PASS`` or ``FAIL`` with the state count for each model and
-exits non-zero on a property failure, a deadlock, a liveness failure, a crash,
+it with ``cc -O2 -mcx16 -pthread`` and runs it for at most 300 s. It prints
+``PASS`` or ``FAIL`` with the state count for each model and exits non-zero on a property failure, a deadlock, a liveness failure, a crash,
 a timeout or a missing tool. On a failure it prints the failed check and the
 rules of the counterexample, and the full trace stays in the log under
 ``build/model``.
@@ -315,8 +315,8 @@ Results
 
 The rows for the committed models come from ``make model``, and the others
 from ``model/murphi/run.sh dde_bank_pipeline`` with the setting shown. Every
-run used four threads on a machine that was running a layout at the same
-time, and the times are the verifier's own. The ``SCRUB_CANCEL=false`` run,
+run used four threads on a 15-core machine that ran nothing else, one run at
+a time, and the times are the verifier's own. The ``SCRUB_CANCEL=false`` run,
 and a run with both kinds of error injected, were given a limit of 900 s. A
 failing run stops at the first error that a thread finds, so its counts vary
 from run to run.
@@ -335,61 +335,63 @@ from run to run.
      - as committed
      - 5,473,200
      - 37,613,528
-     - 79 s
+     - 114 s
      - pass
    * - ``dde_bank_pipeline``
      - as committed
      - 35,382,878
      - 84,875,256
-     - 175 s
+     - 296 s
      - pass
    * - ``dde_bank_pipeline``
      - ``INJECTED_BITS=1``
      - 32,227,871
      - 76,294,175
-     - 160 s
+     - 264 s
      - pass
    * - ``dde_bank_pipeline``
      - ``FORCED_SCRUB_HOLDS=false``
      - 31,310,072
      - 78,733,761
-     - 157 s
+     - 269 s
      - pass
    * - ``dde_bank_pipeline``
      - ``SCRUB_CANCEL=false``
      - 51,110,452
      - 129,808,760
-     - 259 s
+     - 439 s
      - pass
    * - ``dde_bank_pipeline``
      - ``NO_BUCKET_INTERLOCK=true``
-     - 24,686
-     - 25,670
+     - 9,982
+     - 12,686
      - 0 s
      - fail, request compares a bucket written after its read
    * - ``dde_bank_pipeline``
      - ``SCRUB_IGNORES_INTERLOCK=true``
-     - 163,544
-     - 269,131
-     - 0 s
+     - 22,142
+     - 27,226
+     - 1 s
      - fail, scrubber holds a stale copy of its bucket
    * - ``dde_bank_pipeline``
      - ``DESCRIPTOR_AT_INPUT=true``
-     - 396
-     - 537
+     - 5,701
+     - 7,584
      - 0 s
      - fail, request sees a descriptor out of issue order
 
 Both models are cut to finish in five minutes. The message model with the
 spine, the result path and the credit wire as separate messages does not
 finish in 300 s, so the spine and result paths take no time and the flit FIFO
-has one entry (two entries take 128 s). The bank model gives contents to one
-bucket only, makes the tags a symmetric type, reads the bucket lazily at edge
-6, and checks for a hang with the waiting limits rather than a liveness
-property, which is much slower to check. Injecting both kinds of error in one
-run takes 293 s, so the committed run injects two-bit errors and a second run
-covers one-bit errors. The verifiers are built with ``-O3``, because with
-``-O2`` the committed bank run takes 290 s.
+has one entry (two entries, ``DIX_FIFO_DEPTH=2``, take 192 s). The bank model
+gives contents to one bucket only, makes the tags a symmetric type, reads the
+bucket lazily at edge 6, and checks for a hang with the waiting limits rather
+than a liveness property, which is much slower to check. Injecting both kinds
+of error in one run (a copy whose request rule takes any error) takes 493 s,
+so the committed run injects two-bit errors and a second run covers one-bit
+errors. The committed bank run is close to the limit (296 s here, and 287 s
+in a second run), so on a loaded machine it can end without a verdict, which
+``run.sh`` reports as a failure.
 
 Counterexamples
 ---------------

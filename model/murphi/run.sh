@@ -43,7 +43,7 @@ for model in $models; do
 
   rumur --quiet --threads 4 --deadlock-detection stuck \
     --output "$work/$model.c" "$work/$model.m"
-  cc -O3 -mcx16 -pthread -o "$work/$model" "$work/$model.c"
+  cc -O2 -mcx16 -pthread -o "$work/$model" "$work/$model.c"
 
   status=0
   timeout "$limit" "$work/$model" > "$work/$model.log" 2>&1 || status=$?

@@ -98,7 +98,8 @@ all 16 sampled outputs (-159.0 to -37.4 ps).
 
 The bank pipeline model (*Protocol models*) writes the SRAM at edge 9 at the
 earliest, as the RTL does, so it serves one bucket every seven cycles, and
-passes `make model` in 175 s (`dde_bank_pipeline`) and 79 s (`dde_protocol`).
+passes `make model`, built with `-O2 -mcx16`, in 296 s (`dde_bank_pipeline`,
+close to the 300 s limit) and 114 s (`dde_protocol`).
 
 What is open, each in `signoff/pending` where it is a miss:
 
