@@ -268,12 +268,13 @@ period a bank can hold ``QUEUE_DEPTH`` requests to one bucket, served seven
 cycles apart. When the data that follows sends no more anchors to that
 bucket, the stop ends within about 7 x ``QUEUE_DEPTH`` cycles (168). Data
 that stays mostly periodic sets no such bound. Each reorder slot that the hot
-bank frees is taken again by the next anchor to its bucket, which by then
-finds a credit, and the few anchors to other banks keep the reorder buffer
-full. Ingress then advances only as fast as the hot bucket is served, one
-anchor to it every seven cycles, for as long as such data lasts, and
-``s_axis_tready`` rises only for short moments. No anchor is dropped for
-this, since issue waits while the reorder buffer is full. The rate of 16
+bank frees is taken again by the next anchor to its bucket, and the few
+anchors to other banks keep the reorder buffer full. Ingress then advances
+only as fast as the hot bucket is served, one anchor to it every seven cycles,
+for as long as such data lasts, and ``s_axis_tready`` rises only for short
+moments. An anchor to the hot bank that issues while its queue is full and the
+reorder buffer has room is dropped for credit (up to about 7 in 100
+candidates when one beat in eight breaks a 16-byte period). The rate of 16
 bytes a cycle is for anchors spread evenly over the banks.
 
 Each miss becomes one flit for the DRAM-resident index. Flits climb the spine
