@@ -32,6 +32,10 @@ CHUNKS_ALIGNED_LIMIT_FRAME = True
 LOW_BIT_BEATS = 240
 ZERO_RUN_BEATS = 64
 PERIODIC_BEATS = 400
+# a hot bucket that fills the reorder buffer, then beats of four anchors to other banks
+QUEUE_HOT_BEATS = 40
+QUEUE_DENSE_BEATS = 32
+QUEUE_DENSE_ANCHORS = 4
 LATENCY_ROUNDS = 2
 LATENCY_SPACING_BEATS = 6
 RING_TRAFFIC_BEATS = 60
@@ -1228,6 +1232,27 @@ def case_periodic():
     case.emit(frame, tuser=0x54)
     case.quiesce()
     case.read_counters()
+    case.check_sums()
+
+    # The hot bucket's anchors hold the reorder buffer full with match_ready high, and
+    # the beats of four anchors behind them fill the candidate queue while its oldest
+    # entry waits, so candidates are dropped for room in the queue.
+    pattern, prints = periodic_block(case, BEAT_BYTES, {case.rng.randrange(3, BEAT_BYTES)})
+    hot_bank = next(value for value in prints if case.config.is_anchor(value)) & 7
+    other_banks = [bank for bank in range(model.BANKS) if bank != hot_bank]
+    frame = case.frame()
+    frame.copy(pattern * QUEUE_HOT_BEATS, settle=False)
+    dense = frame.free(QUEUE_DENSE_BEATS * BEAT_BYTES)
+    for beat in range(QUEUE_DENSE_BEATS):
+        low = dense + beat * BEAT_BYTES
+        open_positions = [q for q in range(low, low + BEAT_BYTES) if frame.anchor[q] is False]
+        banks = case.rng.sample(other_banks, QUEUE_DENSE_ANCHORS)
+        for q, bank in zip(sorted(case.rng.sample(open_positions, QUEUE_DENSE_ANCHORS)), banks):
+            frame.want(q, anchor=True, bank=bank)
+    frame.free(8 * BEAT_BYTES)
+    frame.solve()
+    case.emit(frame, tuser=0x55)
+    case.quiesce()
     case.check_sums()
     for low, high in zero_runs:
         case.expect_none(low + WINDOW_BYTES - 1, high)

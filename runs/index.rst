@@ -466,7 +466,7 @@ Placement-stage hold is before the clock tree and is repaired after it.
      - 
      - 
      - ``c1_chain_length.rst``
-   * - M1 to M3
+   * - M1 to M3, F1
      - both
      - mutants
      - 

@@ -74,3 +74,66 @@ testbench alone catches 45 of the 50 mutants. It misses 17, 23, 26 and 103
 which the top-level bench catches. The release figures are the top-level
 bench's alone, 96.7% and 95%, since sign-off does not count an extra bench at a
 release. Its five runs take 0.3 s together, and the top-level bench 17 s.
+
+F1: the candidate queue's write enable
+--------------------------------------
+
+A one-line fault in the RTL of commit 7b1dde5 passed every run of the
+top-level bench with the cases of that commit. In
+``rtl/top/dde_front_candidate_queue.sv``, line 68, it makes
+``3'(distance) < accepted`` into ``3'(distance) <= accepted``, and so writes
+one entry more than the queue accepts: the entry at the write pointer plus the
+accepted count. That entry is free unless the queue is full after the push, and it is then the
+oldest entry. Whenever the oldest entry does not leave in that cycle, it takes
+the fingerprint, address and chunk of the first candidate that was not
+accepted, or of lane 0's register when nothing is pushed, and the engine later
+presents a result for that later anchor ahead of the older queued ones.
+
+No case filled the queue. F1 built the bench with Verilator from the RTL of
+7b1dde5, with a probe bound beside it (outside the committed bench, which may
+not reach inside the engine) that recorded the queue's count at every edge.
+Over the twelve runs of the bench, the greatest count was 15, in the
+``hazards`` run, and the mutant passed all twelve. The ``periodic`` case then
+gained a last section (*Testbench cases*, section Cases): 40 beats with one anchor
+each to one bucket of bank 2, which hold the reorder buffer full with
+``match_ready`` high, then 32 beats of four anchors to the other seven banks.
+The ``periodic`` run with the new case and the same probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Edges with the queue full
+     - Of them, with its oldest entry held
+     - DROP_QUEUE, DROP_CREDIT, DIX_DROP
+     - Bench
+   * - As committed
+     - 126
+     - 126
+     - 65, 329, 13
+     - ``BENCH PASS``
+   * - With the fault
+     - 126
+     - 126
+     - 65, 329, 13
+     - ``BENCH FAIL 35 errors``
+
+DROP_QUEUE before the section was 2, both over four a beat, so 63 candidates
+were dropped for room in the queue. The bench's first errors with the fault:
+
+.. code-block:: text
+
+   ERROR: edge 55626: result 377 803640000000 answers no accepted candidate
+   ERROR: edge 55627: result 378 803650000000 answers no accepted candidate
+   ERROR: edge 55627: result 379 803660000000 answers no accepted candidate
+
+``signoff run signoff/dde_top.toml --only lock,design,bench,coverage,mutants``
+on the new case: every run passes, 30.4 s of simulation for the twelve runs,
+lines 919 of 921 and branches 350 of 352, mutants 26 of 30 (survivors 5, 12,
+21 and 23, as before) and 20 of 20 in control.
+
+Open: after a drops-allowed mark the bench checks the results as an ordered
+subsequence of the candidates, with each hit matching an earlier miss, and
+does not know which candidates the engine had to drop. A queue that dropped
+its oldest entries for room, rather than the arriving candidates, would still
+pass. This was found by reasoning, and no case checks it.
