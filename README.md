@@ -121,8 +121,10 @@ What is open, each in `signoff/pending` where it is a miss:
 
 Release 1.0 is the bank and the top of run W4 (`runs/w4_whole_run.rst`,
 section Release 1.0), built by `make signoff` from an empty build; its
-stages are up to date at commit `93dd74e`, and the commits after it change
-only documents, records and the project rows of `signoff/pending`.
+stages are up to date at commit `93dd74e`. The commits after it change no
+RTL, constraint or layout stage: they change documents, records, the project
+rows of `signoff/pending`, the scripts of the hand-off views and of the placed
+bank's trial views, the protocol models and the testbench cases.
 
 - `signoff run --release` at commit `ec7bf28` on W4's databases: `SIGNOFF
   PASS dde_top` (30 checks, 36 min 49 s) and `SIGNOFF PASS dde_bank` (29
